@@ -3,20 +3,23 @@
 SLICE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SLICE_BUILD ?= $(SLICE_ROOT)/build/epd_slice
 SLICE_SCRIPTS := $(SLICE_ROOT)/flow/scripts
-NUM_CORES ?= 8
+# The placer and router repeat exactly only at a fixed thread count, and the
+# stage stamps hold the command line, so the count is pinned here.
+SLICE_THREADS ?= 6
 
 # Take the RTL list from the slice's design description
 SLICE_RTL ?= $(addprefix $(SLICE_ROOT)/, $(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(SLICE_ROOT)/designs/epd_slice.json))
 
-export SLICE_ROOT SLICE_BUILD SLICE_RTL NUM_CORES
+export SLICE_ROOT SLICE_BUILD SLICE_RTL
+export NUM_CORES := $(SLICE_THREADS)
 export SLICE_LIBS = $(SLICE_BUILD)/synth.libs
 export SLICE_SDC = $(SLICE_ROOT)/flow/sdc/epd_slice_func.sdc
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 STAGE = $(SLICE_SCRIPTS)/stage.sh
-OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+OPENROAD = openroad -no_init -no_splash -exit -threads $(SLICE_THREADS)
 LOAD = $(SLICE_SCRIPTS)/load.tcl $(SLICE_SDC) $(SLICE_LIBS)
 
 PICTURE_DIR ?= $(SLICE_BUILD)/pictures
@@ -26,7 +29,7 @@ PICTURE_DIR ?= $(SLICE_BUILD)/pictures
 slice: gds
 
 synth:
-	@$(STAGE) synth "$(SLICE_RTL) $(SLICE_ROOT)/flow/epd_slice/config.mk $(SLICE_SCRIPTS)/synth.sh" \
+	@$(STAGE) synth "$(SLICE_RTL) $(SLICE_ROOT)/flow/epd_slice/config.mk $(SLICE_ROOT)/flow/epd_slice/canonicalize.tcl $(SLICE_SCRIPTS)/synth.sh" \
 	  $(SLICE_SCRIPTS)/synth.sh
 
 floorplan: synth

@@ -9,6 +9,8 @@ export PLATFORM = asap7
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(TOP_RTL)
 export SDC_FILE = $(TOP_SDC)
+# Register arrays become one flop per element, as in the slice
+export SYNTH_CANONICALIZE_TCL = $(TOP_ROOT)/flow/epd_slice/canonicalize.tcl
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/epd_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/epd_slice_ss.lib
 

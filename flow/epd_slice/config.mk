@@ -8,6 +8,7 @@ export PLATFORM = asap7
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(SLICE_RTL)
 export SDC_FILE = $(SLICE_ROOT)/flow/sdc/epd_slice_func.sdc
+export SYNTH_CANONICALIZE_TCL = $(SLICE_ROOT)/flow/epd_slice/canonicalize.tcl
 
 # Memories
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \

@@ -120,7 +120,7 @@ foreach iterm $stores {
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 10
 report_corners "after setup repair"
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 20 -max_buffer_percent 20
 report_corners "after hold repair"
 
 # Legalize

@@ -26,7 +26,9 @@ report_corners "after global route"
 # u_output missed the 320 ps slew limit at SS by 14 ps.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin 10
-repair_timing -hold -hold_margin 10
+# Hold keeps 20 ps, because the last run's 10 ps came out at +4.1 ps in
+# sign-off, and the slice's hold reads a few ps worse again in flat timing.
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
