@@ -18,7 +18,7 @@ mkdir -p "$SLICE_BUILD"
 # Run the flow through placement
 # The power grid stage stops on an unconnected supply, and placement on an
 # illegal cell or store.
-timeout 1200 make -f flow/slice.mk place SLICE_BUILD="$SLICE_BUILD" NUM_CORES="$NUM_CORES"
+timeout 1200 make -f flow/slice.mk place SLICE_BUILD="$SLICE_BUILD" SLICE_THREADS="$NUM_CORES"
 placed=$SLICE_BUILD/place.odb
 
 # Refuse constraints that match nothing
