@@ -32,6 +32,29 @@ foreach inst [$block getInsts] {
 }
 puts "top: $moved retiming flops moved to their ports"
 
+# Pull every other port buffer to its port
+# Placed among their logic, the buffers left the ports' own driving cells a
+# 100 um wire, which cost the hyper inputs about 40 ps after the tree.
+set core_box [$block getCoreArea]
+set pulled 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  if {[regexp {^(scan_in|scan_out|core_clk|apb_pclk)} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core_box xMin]), [$core_box xMax] - 2 * $dbu)}]
+  set y [expr {min(max([$box yMin], [$core_box yMin]), [$core_box yMax] - 2 * $dbu)}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
+    $inst setLocation $x $y
+    lappend stage_cells $inst
+    incr pulled
+  }
+}
+puts "top: $pulled port buffers moved to their ports"
+
 # Register stages into their channels
 source [file join [file dirname [info script]] stages.tcl]
 

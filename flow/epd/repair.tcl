@@ -5,6 +5,8 @@ read_top place
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] scan_enable.tcl]
+
 # Repair slew, capacitance and long wires
 # The arms carry nets up to a millimetre long, so repeaters come first. The
 # resizer leaves a constant net alone, so scan_en drops its case analysis

@@ -125,10 +125,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# Fill each cluster with gates in turn until it holds its share
+# Give each cluster every gate type, then more in turn until it holds its share
+# Repair, the clock trees and hold buffers add about 30% to the cell area
+# after placement, so the share is taken near the 3% limit here to stay
+# above 2% at the end.
 set gates {NAND2x1 NOR2x1 AND2x2 OR2x2 AOI22x1 OAI22x1 XOR2x1 XNOR2x1 INVx1}
-set budget [expr {0.025 * $cell_area / [llength $sites]}]
-set cluster {TIELOx1 SDFHx1 SDFHx1}
+set budget [expr {0.029 * $cell_area / [llength $sites]}]
+set cluster [concat {TIELOx1 SDFHx1 SDFHx1} $gates]
 set cluster_area 0.0
 foreach name $cluster {
   set cluster_area [expr {$cluster_area + [master_area [$db findMaster ${name}_ASAP7_75t_L]]}]

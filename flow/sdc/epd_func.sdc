@@ -68,9 +68,20 @@ set_input_delay {*}$apb -min 0 $apb_in
 set_output_delay {*}$apb -max 4500 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
-# Scan chains, half the core period
-set scan_in [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -max 444.4 $scan_in
-set_input_delay {*}$core -min 0 $scan_in
-set_output_delay {*}$core -max 444.4 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Scan chains, half of each chain's clock period
+# Chain 4 holds the APB registers, so its ports count from apb_pclk.
+set core_scan_in [get_ports scan_en]
+set core_scan_out {}
+for {set chain 0} {$chain < 45} {incr chain} {
+  if {$chain == 4} continue
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 444.4 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 444.4 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$apb -max 5000 [get_ports {scan_in[4]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[4]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[4]}]

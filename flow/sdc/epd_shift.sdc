@@ -45,15 +45,21 @@ set_max_delay 444.4 -ignore_clock_latency -from [get_ports {core_rst_n apb_prese
 set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
 
 # Every port, half of its clock's period
-set core_in [get_ports {latent_valid latent_data* param_ready hyper_valid hyper_data* scan_in*}]
-set core_out [get_ports {latent_ready param_valid param_data* hyper_ready scan_out*}]
+# Chain 4 holds the APB registers, so its ports count from apb_pclk.
+set core_in [get_ports {latent_valid latent_data* param_ready hyper_valid hyper_data* scan_en}]
+set core_out [get_ports {latent_ready param_valid param_data* hyper_ready}]
+for {set chain 0} {$chain < 45} {incr chain} {
+  if {$chain == 4} continue
+  lappend core_in [get_ports "scan_in\[$chain\]"]
+  lappend core_out [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core -max 5000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 5000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
-set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[4]}]
+set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[4]}]
 set_input_delay {*}$apb -max 5000 $apb_in
 set_input_delay {*}$apb -min 0 $apb_in
 set_output_delay {*}$apb -max 5000 $apb_out
