@@ -9,13 +9,15 @@ CI_TOP := build/epd/ci
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model cases function mutants flow-ci early-top clean
+.PHONY: all ci model cases function mutants flow-ci early-top signoff signoff-slice signoff-top handoff clean
 
 all: repair epd
 
 include flow/slice.mk
 include flow/top.mk
 include flow/sims.mk
+-include flow/checks.mk
+-include flow/flat.mk
 
 # Run what CI runs
 ci: model cases function mutants flow-ci early-top
@@ -44,6 +46,26 @@ flow-ci:
 early-top: flow-ci
 	$(MAKE) epd-synth SLICE_BUILD=$(abspath $(CI_SLICE)) TOP_BUILD=$(abspath $(CI_TOP)) TOP_CORES=$(NUM_CORES)
 	$(SIGNOFF) run signoff/epd.toml --early $(CI_TOP)/synth.v -D slice_views=$(CI_SLICE)/views -j $(NUM_CORES) --out $(CHECKS)/epd.early
+
+# Sign off both levels from their GDS, then run the project's own checks
+# The top's levels check reads the slice's run under build/signoff, so the
+# slice comes first. Every step runs, and the target fails if any did.
+signoff: gds epd
+	@status=0; \
+	$(SIGNOFF) run signoff/epd_slice.toml -j $(NUM_CORES) || status=1; \
+	$(SIGNOFF) run signoff/epd.toml -j $(NUM_CORES) -D slice_views=$(SLICE_VIEWS) || status=1; \
+	$(MAKE) flat-timing checks-slice checks-top scan-shift reset-x || status=1; \
+	exit $$status
+
+signoff-slice: gds
+	$(SIGNOFF) run signoff/epd_slice.toml -j $(NUM_CORES)
+
+signoff-top: epd
+	$(SIGNOFF) run signoff/epd.toml -j $(NUM_CORES) -D slice_views=$(SLICE_VIEWS)
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+handoff: gds epd
+	bash scripts/handoff.sh
 
 clean:
 	rm -rf build/*

@@ -21,12 +21,12 @@ TOP_STAGE = $(TOP_ENV) $(TOP_SCRIPTS)/stage.sh
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_CORES)
 TOP_LOAD = $(TOP_SCRIPTS)/load.tcl $(TOP_SDC) $(TOP_BUILD)/synth.libs
 
-.PHONY: epd epd-views epd-synth epd-floorplan epd-scan epd-pdn epd-place epd-repair epd-picture
+.PHONY: epd epd-views epd-synth epd-floorplan epd-scan epd-pdn epd-place epd-repair epd-cts epd-route epd-gds epd-picture
 
-epd: epd-repair
+epd: epd-gds
 
 # Slice views, one corner a session
-SLICE_VIEW_INPUTS = $(wildcard $(SLICE_BUILD)/*.odb) $(SLICE_BUILD)/synth.libs \
+SLICE_VIEW_INPUTS = $(wildcard $(SLICE_BUILD)/*.odb $(SLICE_BUILD)/final.spef) $(SLICE_BUILD)/synth.libs \
   $(TOP_ROOT)/flow/sdc/epd_slice_func.sdc $(TOP_SCRIPTS)/slice_views.tcl
 SLICE_VIEW_ENV = SLICE_BUILD=$(SLICE_BUILD) VIEWS_DIR=$(SLICE_VIEWS) \
   SLICE_SDC=$(TOP_ROOT)/flow/sdc/epd_slice_func.sdc
@@ -38,7 +38,7 @@ epd-views:
 	  $(SLICE_VIEW_ENV) VIEW_CORNER=ff SLICE_DB=$(SLICE_VIEWS)/epd_slice.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/slice_views.tcl'
 
 epd-synth: epd-views
-	@$(TOP_STAGE) synth "$(TOP_RTL) $(TOP_SCRIPTS)/config.mk $(TOP_SDC) $(TOP_SCRIPTS)/synth.sh $(SLICE_VIEWS)/epd_slice.lef $(SLICE_VIEWS)/epd_slice_ss.lib" \
+	@$(TOP_STAGE) synth "$(TOP_RTL) $(TOP_SCRIPTS)/config.mk $(TOP_ROOT)/flow/epd_slice/canonicalize.tcl $(TOP_SDC) $(TOP_SCRIPTS)/synth.sh $(SLICE_VIEWS)/epd_slice.lef $(SLICE_VIEWS)/epd_slice_ss.lib" \
 	  $(TOP_SCRIPTS)/synth.sh
 
 epd-floorplan: epd-synth
@@ -60,8 +60,23 @@ epd-place: epd-pdn
 	  $(TOP_OPENROAD) $(TOP_SCRIPTS)/place.tcl
 
 epd-repair: epd-place
-	@$(TOP_STAGE) repair "$(TOP_BUILD)/place.stamp $(TOP_LOAD) $(TOP_SCRIPTS)/repair.tcl" \
+	@$(TOP_STAGE) repair "$(TOP_BUILD)/place.stamp $(TOP_LOAD) $(TOP_SCRIPTS)/repair.tcl $(TOP_SCRIPTS)/scan_enable.tcl" \
 	  $(TOP_OPENROAD) $(TOP_SCRIPTS)/repair.tcl
+
+epd-cts: epd-repair
+	@$(TOP_STAGE) cts "$(TOP_BUILD)/repair.stamp $(TOP_LOAD) $(TOP_SCRIPTS)/cts.tcl" \
+	  $(TOP_OPENROAD) $(TOP_SCRIPTS)/cts.tcl
+
+epd-route: epd-cts
+	@$(TOP_STAGE) route "$(TOP_BUILD)/cts.stamp $(TOP_LOAD) $(TOP_SCRIPTS)/route.tcl" \
+	  $(TOP_OPENROAD) $(TOP_SCRIPTS)/route.tcl
+
+# The slice's GDS goes in whole, with its LEF for the stream's technology
+epd-gds: epd-route
+	@$(TOP_STAGE) gds "$(TOP_BUILD)/route.stamp $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/epd_slice.lef $(TOP_ROOT)/flow/scripts/gds.sh" \
+	  sh -c 'GDS_BUILD=$(TOP_BUILD) GDS_DESIGN=epd GDS_PREFIX=top \
+	    GDS_EXTRA_LEFS=$(SLICE_VIEWS)/epd_slice.lef GDS_EXTRA_FILES=$(SLICE_BUILD)/final.gds \
+	    $(TOP_ROOT)/flow/scripts/gds.sh'
 
 # Layout picture of the repaired placement
 TOP_PICTURE_ENV = PICTURE_STAGE=repair PICTURE_DIR=$(TOP_ROOT)/build/pictures

@@ -14,7 +14,7 @@ if {[info exists ::env(SLICE_DB)] && $::env(SLICE_DB) ne ""} {
   set database $::env(SLICE_DB)
 } else {
   set database ""
-  foreach stage {route cts repair place} {
+  foreach stage {final route cts repair place} {
     if {[file exists $slice_build/$stage.odb]} {
       set database $slice_build/$stage.odb
       break
@@ -25,6 +25,7 @@ if {[info exists ::env(SLICE_DB)] && $::env(SLICE_DB) ne ""} {
   }
   file copy -force $database $source
   puts "views: copied $database"
+  set database_source $database
   set database $source
 }
 puts "views: $corner from $database"
@@ -71,10 +72,25 @@ close $sdc_out
 read_sdc $views_sdc
 puts "views: constraints read, $dropped lines left out"
 
-# Estimate the wires
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# Read the extracted wires of the routed slice, or estimate them
+# The first session copies the SPEF beside the database, as it does the
+# database.
+set spef $views/epd_slice.spef
+if {![info exists ::env(SLICE_DB)] || $::env(SLICE_DB) eq ""} {
+  file delete -force $spef
+  if {[string match */final.odb $database_source] && [file exists $slice_build/final.spef]} {
+    file copy -force $slice_build/final.spef $spef
+  }
+}
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "views: parasitics from the routed slice's SPEF"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "views: parasitics estimated from placement"
+}
 
 # Propagate the clock once the tree is built
 set tree_buffers 0

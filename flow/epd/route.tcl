@@ -1,0 +1,88 @@
+# Top routing
+
+source [file join [file dirname [info script]] load.tcl]
+read_top_corners cts
+set block [ord::get_db_block]
+set reports $::env(TOP_BUILD)/reports
+set ::clock_tree_built 1
+read_top_constraints
+set_propagated_clock [all_clocks]
+
+# Keep M7 open over the slices
+# When the top routing layer lies just above a macro's highest obstruction,
+# the global router blocks it over the whole macro too. M8 becomes the global
+# router's top layer with all its tracks taken, so nothing is routed on it,
+# and the detailed router stops at M7.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M8 1.0
+
+# Global route
+pin_access
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+puts "top: global route done, no overflow"
+estimate_parasitics -global_routing
+report_corners "after global route"
+puts "top: at global route, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violators"
+
+# Repair slew, setup and hold on the global routes, then route the changed nets again
+# Slew and capacitance keep a 10% margin, as in the slice, because the
+# extracted routes came out worse than these estimates.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -hold -hold_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners "after repair on the global routes"
+puts "top: after repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violators"
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout capacitance slew} -format full_clock_expanded -digits 1 > $reports/global_route_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/global_route_hold.txt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/global_route_electrical.txt
+
+# Detailed route, M2 to M7
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $reports/route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+puts "top: detailed route done"
+
+# Check antennas and opens
+check_antennas -report_file $reports/route_antennas.txt
+puts "top: antennas checked"
+if {![design_is_routed]} {
+  error "the top has unrouted nets"
+}
+write_top route
+
+# Fill every row
+# Each threshold voltage needs fillers of its own flavour, and decaps placed
+# after routing can break spacing to the routed M1, as in the slice.
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+puts "top: rows filled"
+write_top final
+write_def $::env(TOP_BUILD)/final.def
+puts "top: wrote final.def"
+
+# Report timing on the extracted routes
+# Extraction comes after the writes, because it drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(TOP_BUILD)/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(TOP_BUILD)/final.spef
+}
+report_corners "after detailed route"
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout capacitance slew} -format full_clock_expanded -digits 1 > $reports/route_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/route_hold.txt
+report_clock_skew -digits 1 > $reports/route_skew.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/route_electrical.txt
