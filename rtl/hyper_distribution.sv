@@ -47,6 +47,21 @@ module hyper_distribution
   logic [5:0]          position_q;
   logic [63:0]         hyper_data_q;
 
+  // Keep the counters' next values apart from the accept
+  // The hyper port has half a period, and synthesis otherwise folds the
+  // accept into the incrementers' carry chains, six gates behind the pin.
+  (* keep *) logic [ROW_BITS+5:0] position_next;
+  (* keep *) logic [4:0]          beat_next;
+  (* keep *) logic [6:0]          credit_down;
+  (* keep *) logic [6:0]          credit_up;
+  (* keep *) logic                ready_finish;
+  (* keep *) logic                ready_other;
+
+  assign position_next = position + 1'b1;
+  assign beat_next = beat + 5'd1;
+  assign credit_down = credit - 7'd1;
+  assign credit_up = credit + 7'd1;
+
   // Accept a beat
   assign accept = hyper_valid & ready;
   assign finish = accept & (beat == 5'd31);
@@ -57,9 +72,9 @@ module hyper_distribution
       beat <= 5'd0;
       position <= '0;
     end else if (accept) begin
-      beat <= beat + 5'd1;
+      beat <= beat_next;
       if (beat == 5'd31) begin
-        position <= position + 1'b1;
+        position <= position_next;
       end
     end
   end
@@ -69,9 +84,9 @@ module hyper_distribution
     if (!rst_n || stripe_start) begin
       credit <= 7'(ENTRIES);
     end else if (finish && !position_gathered) begin
-      credit <= credit - 7'd1;
+      credit <= credit_down;
     end else if (position_gathered && !finish) begin
-      credit <= credit + 7'd1;
+      credit <= credit_up;
     end
   end
 
@@ -89,6 +104,8 @@ module hyper_distribution
   // Decide the next ready from registered state, with the accept last
   assign credit_one = position_gathered | (credit != 7'd0);
   assign credit_two = position_gathered ? (credit != 7'd0) : (credit > 7'd1);
+  assign ready_finish = running & credit_two & !last_position;
+  assign ready_other = running & credit_one & !all_loaded;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,9 +113,9 @@ module hyper_distribution
     end else if (stripe_start) begin
       ready <= 1'b1;
     end else if (finish) begin
-      ready <= running & credit_two & !last_position;
+      ready <= ready_finish;
     end else begin
-      ready <= running & credit_one & !all_loaded;
+      ready <= ready_other;
     end
   end
 
