@@ -30,46 +30,7 @@ proc add_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# Find the regions from the slices
-# The corner block holds the port registers and the sequencer, each channel
-# of the west arm the stages to the slice above it, and the strip the stages
-# to the south slices below it.
-set regions {}
-set slice_region {}
-set core [$block getCoreArea]
-set core_left [microns [$core xMin]]
-dict for {number inst} [find_slices] {
-  set box [$inst getBBox]
-  set x0 [microns [$box xMin]]
-  set y0 [microns [$box yMin]]
-  set x1 [microns [$box xMax]]
-  set y1 [microns [$box yMax]]
-  if {$x0 <= $core_left + 3} {
-    lappend west [list $number $y0 $y1 $x1]
-  } else {
-    lappend south [list $number $x0 $x1 $y1]
-  }
-}
-set west [lsort -real -index 1 $west]
-set south [lsort -real -index 1 $south]
-set notch_x [lindex $west 0 3]
-set strip_y [expr {[lindex $south 0 3] + 6.0}]
-set corner_top [lindex $west 0 1]
-
-# The corner block, up to the first west slice, and left of the strip
-dict set regions corner [list 0 0 $notch_x $corner_top [expr {$notch_x / 2}] [expr {$corner_top / 2}]]
-dict set slice_region [lindex $west 0 0] corner
-for {set k 1} {$k < [llength $west]} {incr k} {
-  set below [lindex $west [expr {$k - 1}] 2]
-  set above [lindex $west $k 1]
-  dict set regions channel$k [list 0 $below $notch_x $above [expr {$notch_x / 2}] [expr {($below + $above) / 2}]]
-  dict set slice_region [lindex $west $k 0] channel$k
-}
-foreach entry $south {
-  lassign $entry number x0 x1 y1
-  dict set regions strip$number [list $x0 $y1 $x1 [expr {$y1 + 20}] [expr {($x0 + $x1) / 2}] $strip_y]
-  dict set slice_region $number strip$number
-}
+find_regions
 puts "top: [dict size $regions] clock regions"
 
 # Move each register clock pin to its region's tap net
@@ -87,25 +48,7 @@ foreach iterm [$clock_net getITerms] {
   }
   if {[$iterm isOutputSignal]} continue
   lassign [$inst getLocation] x y
-  set x [microns $x]
-  set y [microns $y]
-  set chosen ""
-  set nearest 1e9
-  dict for {name region} $regions {
-    lassign $region x0 y0 x1 y1 tap_x tap_y
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      set chosen $name
-      break
-    }
-    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-    if {$distance < $nearest} {
-      set nearest $distance
-      set nearest_name $name
-    }
-  }
-  if {$chosen eq ""} {
-    set chosen $nearest_name
-  }
+  set chosen [region_of [microns $x] [microns $y]]
   $iterm disconnect
   $iterm connect [dict get $tap_nets $chosen]
   dict incr sink_count $chosen

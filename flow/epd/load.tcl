@@ -12,10 +12,13 @@ proc read_top {stage} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
 
-  # Estimate signal wires on M4 across and M7 along the arms
-  # Over a slice only M7 is free, and the platform's average signal RC gave
-  # the 230 um hops over the west arm two and a half times M7's resistance.
-  set_wire_rc -signal -layers {M4 M7}
+  # Estimate signal wires on M2 across and M5 along the arms
+  # The global router put the elbow's and the strip's long nets on M2 and M3,
+  # and gave the 218 um hops over the west slices up to 730 ps of slew, where
+  # placement had estimated them on M4 and M7. Repair before the tree takes
+  # the more resistive layers, so that their drivers and repeaters hold the
+  # slew limit once routed.
+  set_wire_rc -signal -layers {M2 M5}
 
   set_top_layers
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -101,4 +104,68 @@ proc find_slices {} {
     error "found [dict size $slices] slices, expected 8"
   }
   return $slices
+}
+
+# Find the regions from the slices
+# The corner block holds the port registers and the sequencer, each channel
+# of the west arm the stages to the slice above it, and the strip the stages
+# to the south slices below it.
+proc find_regions {} {
+  global regions slice_region west south notch_x strip_y corner_top
+  set regions {}
+  set slice_region {}
+  set west {}
+  set south {}
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_left [microns [$core xMin]]
+  dict for {number inst} [find_slices] {
+    set box [$inst getBBox]
+    set x0 [microns [$box xMin]]
+    set y0 [microns [$box yMin]]
+    set x1 [microns [$box xMax]]
+    set y1 [microns [$box yMax]]
+    if {$x0 <= $core_left + 3} {
+      lappend west [list $number $y0 $y1 $x1]
+    } else {
+      lappend south [list $number $x0 $x1 $y1]
+    }
+  }
+  set west [lsort -real -index 1 $west]
+  set south [lsort -real -index 1 $south]
+  set notch_x [lindex $west 0 3]
+  set strip_y [expr {[lindex $south 0 3] + 6.0}]
+  set corner_top [lindex $west 0 1]
+
+  # The corner block, up to the first west slice, and left of the strip
+  dict set regions corner [list 0 0 $notch_x $corner_top [expr {$notch_x / 2}] [expr {$corner_top / 2}]]
+  dict set slice_region [lindex $west 0 0] corner
+  for {set k 1} {$k < [llength $west]} {incr k} {
+    set below [lindex $west [expr {$k - 1}] 2]
+    set above [lindex $west $k 1]
+    dict set regions channel$k [list 0 $below $notch_x $above [expr {$notch_x / 2}] [expr {($below + $above) / 2}]]
+    dict set slice_region [lindex $west $k 0] channel$k
+  }
+  foreach entry $south {
+    lassign $entry number x0 x1 y1
+    dict set regions strip$number [list $x0 $y1 $x1 [expr {$y1 + 20}] [expr {($x0 + $x1) / 2}] $strip_y]
+    dict set slice_region $number strip$number
+  }
+}
+
+# Name the region of a point, or the one with the nearest tap
+proc region_of {x y} {
+  set nearest 1e9
+  dict for {name region} $::regions {
+    lassign $region x0 y0 x1 y1 tap_x tap_y
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $name
+    }
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set nearest_name $name
+    }
+  }
+  return $nearest_name
 }

@@ -1,8 +1,10 @@
 # Top scan enable tree
 
-# Build a buffer tree for scan_en by splitting its loads in four by place,
-# until a group holds at most 32. Left to the resizer, the 5,000 loads became
-# one chain of about 130 buffers, 6.6 ns from the port to the far slice.
+# Build a buffer tree for scan_en in each clock region, splitting its loads
+# in four by place until a group holds at most 32, and drive the regions'
+# trees from the port buffer. Left to the resizer, the 5,000 loads became one
+# chain of about 130 buffers, 6.6 ns from the port to the far slice, and
+# groups across two channels left their buffers over a slice.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -80,8 +82,15 @@ proc build_group {loads} {
   return [list [$buffer findITerm A] $x $y]
 }
 
+find_regions
+set region_loads {}
+foreach load $loads {
+  dict lappend region_loads [region_of [microns [lindex $load 1]] [microns [lindex $load 2]]] $load
+}
 set enable_index 0
-set root [build_group $loads]
-[lindex $root 0] connect $enable_net
-puts "top: scan_en tree of $enable_index buffers over [llength $loads] loads"
+dict for {name group} $region_loads {
+  set root [build_group $group]
+  [lindex $root 0] connect $enable_net
+}
+puts "top: scan_en trees of $enable_index buffers over [llength $loads] loads in [dict size $region_loads] regions"
 estimate_parasitics -placement
