@@ -577,16 +577,21 @@ and the flow now sizes the core from the synthesized area at every run.
 Slice
 ~~~~~
 
-========================================  ===============  ==================
-quantity                                  first estimate   first synthesis
-========================================  ===============  ==================
-cells                                     28,000           47,192
-cell area                                 3,900 um2        5,933 um2
-three 256x128 stores (16.72 x 84 um)      4,213 um2        4,213 um2
-one 64x256 store (33.25 x 46.8 um)        1,556 um2        1,556 um2
-core at 53% utilization                   18,250 um2       22,100 um2
-core outline                              96 x 190 um      105.08 x 210.33 um
-========================================  ===============  ==================
+========================================  ===============  ==================  ==================
+quantity                                  first estimate   first synthesis     frozen netlist
+========================================  ===============  ==================  ==================
+cells                                     28,000           47,192              47,918
+cell area                                 3,900 um2        5,933 um2           5,986 um2
+three 256x128 stores (16.72 x 84 um)      4,213 um2        4,213 um2           4,213 um2
+one 64x256 store (33.25 x 46.8 um)        1,556 um2        1,556 um2           1,556 um2
+core at 53% utilization                   18,250 um2       22,100 um2          22,180 um2
+core outline                              96 x 190 um      105.08 x 210.33 um  105.19 x 210.87 um
+========================================  ===============  ==================  ==================
+
+The last column is the netlist of the RTL freeze, where register arrays are
+mapped to one flop per element ahead of synthesis (runs/slice-05-signoff.rst).
+The core is (5,986 + 5,770) / 0.53 = 22,180 um2, twice as tall as wide, on
+whole rows and whole pairs of sites.
 
 Utilization is standard cells plus macros over the core, as
 ``CORE_UTILIZATION`` in the flow and the sign-off count it. The core is
@@ -655,6 +660,20 @@ parameter pins. The die is then 564.6 x 1,138.3 um over its bounding box and
 the L 234,000 um2 (runs/top-02-closed-at-placement.rst). The west-arm
 channels and the strip stay 11.88 um wide. At its elbow end the strip
 carries about 460 nets on some 560 usable tracks of M2, M4 and M6.
+
+With the slice of the frozen netlist (109.51 x 215.19 um with its die
+margin), the die is 564.6 x 1,139.7 um over its bounding box and the L is
+234,200 um2, from the same arms, channels and strip (runs/top-03-routed.rst).
+
+=====================================  =========================================  ============
+quantity                               derivation                                 frozen
+=====================================  =========================================  ============
+west arm width                         slice 109.51 um on the 0.432 um step       114.05 um
+south arm height                       slice 215.19 um + strip 11.88 um + margin  231.39 um
+width                                  west arm + 11.66 um gap + 4 south slices   564.6 um
+height                                 south arm + 4 x (slice + 11.88 um)         1,139.7 um
+area of the L                                                                     234,200 um2
+=====================================  =========================================  ============
 
 The latent and parameter pins stand on the south inner edge of the notch,
 next to its concave corner. The hyper pins are on the west edge of the elbow,

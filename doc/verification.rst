@@ -156,13 +156,59 @@ repeated. All ten were caught.
 The model's self-checks (``python3 model/test_model.py``) recompute every case
 file and fail on a corrupted expected beat.
 
+Layout and timing checks of the project
+---------------------------------------
+
+The targets that ``signoff`` does not measure have checks of their own. Each
+prints an ``ok`` or ``FAIL`` line for every item and exits non-zero on a
+failure, a missing input or an unparsed report. ``make checks-bad`` builds a
+bad input for each from a good database in ``build/checks/bad`` and expects
+the check to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it measures
+     - bad input that it failed on
+   * - ``scripts/check_vt.tcl``
+     - SLVT share of the standard cells, at most 35%
+     - 21,502 cells swapped to SLVT (56.3%)
+   * - ``scripts/check_spares.tcl``
+     - spares 2 to 3% of the logic cell area, every gate type of the
+       specification in each cluster, a cluster within 30 um of every point
+       of the rows, spare flops on clock leaves, scan_en and chains
+     - nine clusters deleted (1.34%, a point 124.6 um away); one spare flop
+       moved to the clock port and one scan input tied low
+   * - ``scripts/check_outline.tcl``
+     - the slice rectangular at 53% starting utilization, the L's outline
+       and area against the specification, channels at most 12 um
+     - slice core widened by 10% (48.2%); ``u_slice_2`` moved 6 um north
+       (a 17.88 um channel)
+   * - ``scripts/check_b0.tcl``
+     - ``round_half`` reaching all 16 accumulators, and 120 ps of setup
+       slack at SS on the exponent registers and the table address, with the
+       SDC's extra 120 ps taken off
+     - lane 5 cut from ``round_half``; ten buffers ahead of every exponent
+       register (76.3 ps left)
+   * - ``scripts/flat_timing.sh``
+     - setup and hold of both levels flat in ``sta``, func and shift at SS and
+       FF, with the top's SPEF and each slice copy's SPEF by ``-path``;
+       clock latency, skew and clock-pin slew
+     - a missing SPEF, a 400 ps period with a 20 ps clock slew limit, 100
+       nets taken out of a SPEF, unparsable reports, a crashed ``sta``
+       (``scripts/flat_timing_bad.sh``)
+
+``make scan-shift`` shifts a pattern through all 45 chains of both levels'
+netlists, and ``make reset-x`` releases both resets from an all-unknown state
+in Icarus and checks that no control output stays unknown.
+
 Not covered
 -----------
 
-- The scan ports are tied in the RTL, so no run shifts a chain. The scan
-  shift simulation of the netlists is not written yet.
 - No stripe of more than five rows is decoded to its end; 513 rows are
   started and cut by a reset.
 - Seeds 1 and 2 are run, the second in the replies run only.
-- Gate-level simulation, the four-state reset simulation and the B0 stepping
-  are not run yet.
+- The scan shift simulation runs both clocks in phase, so it would not see a
+  chain end flop of the wrong domain.
+- The B0 stepping is not built yet.

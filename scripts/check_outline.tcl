@@ -8,8 +8,8 @@ set failures 0
 
 # Take the L from the specification (Floorplan, L outline)
 set spec_width 564.6
-set spec_height 1138.3
-set spec_area 234000.0
+set spec_height 1139.7
+set spec_area 234200.0
 set channel_limit 12.0
 
 proc fail {message} {

@@ -4,10 +4,12 @@ design = "design.json"
 
 [vars]
 slice_views = "build/epd_slice/views"
+slice_gds = "build/epd_slice/final.gds"
 
 [files]
 synth = "build/epd/synth.v"
-odb = "build/epd/repair.odb"
+odb = "build/epd/final.odb"
+gds = "build/epd/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -21,6 +23,7 @@ model = ["models/fakeram7_64x256.v"]
 [[macro]]
 name = "epd_slice"
 lef = "$slice_views/epd_slice.lef"
+gds = "$slice_gds"
 lib = { slow = "$slice_views/epd_slice_ss.lib", typical = "$slice_views/epd_slice_tt.lib", fast = "$slice_views/epd_slice_ff.lib" }
 
 [[mode]]
