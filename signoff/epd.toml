@@ -3,13 +3,14 @@ include = "signoff/epd.limits.toml"
 design = "design.json"
 
 [vars]
+top_build = "build/epd"
 slice_views = "build/epd_slice/views"
 slice_gds = "build/epd_slice/final.gds"
 
 [files]
-synth = "build/epd/synth.v"
-odb = "build/epd/final.odb"
-gds = "build/epd/final.gds"
+synth = "$top_build/synth.v"
+odb = "$top_build/final.odb"
+gds = "$top_build/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
