@@ -255,7 +255,12 @@ report_corners "after the tree"
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 10
 report_corners "after setup repair"
-repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+# The input ports need about 90 ps of hold each at FF, because their delays
+# count from the registers' mean arrival, and the 5% derates on the 780 ps
+# tree do not cancel there. The HB delay cells, which the platform keeps out,
+# give that in three cells in place of eight buffers.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 report_corners "after hold repair"
 
 # Legalize
