@@ -123,25 +123,6 @@ dict for {number inst} $slices {
     lappend bands [list $x1 $y0 $die_right $y1]
   }
 }
-# Close the slices' own margins too, except along the port edge
-# The slice's abstract leaves its 2.16 um die margin open below M7, and the
-# global router ran 214 um hops up the west arm there on M3, with 730 ps of
-# slew, in place of M7 over the slice. The margin is the slice floorplan's.
-set slice_margin 2.16
-dict for {number inst} $slices {
-  set box [$inst getBBox]
-  set x0 [microns [$box xMin]]
-  set y0 [microns [$box yMin]]
-  set x1 [microns [$box xMax]]
-  set y1 [microns [$box yMax]]
-  lappend bands [list $x0 $y0 [expr {$x0 + $slice_margin}] $y1]
-  lappend bands [list [expr {$x1 - $slice_margin}] $y0 $x1 $y1]
-  if {$number in {0 2 4 6}} {
-    lappend bands [list $x0 [expr {$y1 - $slice_margin}] $x1 $y1]
-  } else {
-    lappend bands [list $x0 $y0 $x1 [expr {$y0 + $slice_margin}]]
-  }
-}
 foreach band $bands {
   foreach layer {M1 M2 M3 M4 M5 M6} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
