@@ -30,9 +30,16 @@ puts "top: at global route, [sta::max_slew_violation_count] slew and [sta::max_c
 # extracted routes came out worse than these estimates.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin 10
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+
+# Repair hold on placement parasitics
+# On the global routes, hold repair stopped at its first move on an input
+# port's path for over 30 minutes, twice. The hold paths left are the input
+# ports' short ones, which placement estimates as well.
 global_route -start_incremental
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+report_corners "after hold repair on placement parasitics"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
