@@ -50,9 +50,8 @@ report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $rep
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/global_route_electrical.txt
 
 # Detailed route, M2 to M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $reports/route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1

@@ -1,0 +1,94 @@
+top-03: the top's clock trunk, routing, GDS and first sign-off run
+===================================================================
+
+The top of top-02 went through its clock tree, routing, fill and GDS on the
+views of the slice of slice-05, and then through a whole
+``signoff run signoff/epd.toml``. Slack below is at SS with the flow's own
+estimates unless a column says otherwise.
+
+Clock tree
+----------
+
+The stock tree builder, run on the whole top, put its root at the centre of
+the L's bounding box, outside the core, and reached the registers 586 to
+1,260 ps after the port (674 ps of skew, ``clock_tree_synthesis`` with
+clusters of 20 within 30 um). The top's ``core_clk`` is now a trunk
+(``flow/epd/cts.tcl``): a root buffer at the port, a hub where the arms meet,
+a buffer in each west channel and over each south slice, and a tap in each
+of eight regions (the elbow, three channels, four strip segments) under which
+the tree builder makes a local tree. Each slice's clock pin hangs on its
+region's spine net through a buffer of its own. Delay chains then bring every
+region's registers, and every slice's registers through its pin and its
+Liberty clock tree path (231 ps at SS), to the latest region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - latency at SS
+     - spread of the region means
+   * - stock, whole top
+     - 586 to 1,260 ps
+     - not balanced
+   * - trunk, before the delay chains
+     - 387 to 685 ps
+     - 300 ps
+   * - trunk, after two rounds of chains (this run)
+     - 769 to 794 ps
+     - 25 ps, slices included
+
+The hops between channels are 227 um of M7 over a slice, about 100 ps each,
+and set the insertion delay. Because the port delays count from the
+registers' mean arrival, the 5% derates on a 780 ps tree cost every port path
+about 80 ps, early and late, that no common path takes back.
+
+Findings on the way
+-------------------
+
+- After the tree, ``hyper_valid`` missed setup into the hyper counters by
+  34 ps: synthesis had folded the accept into the incrementers' carry chains,
+  six gates behind the pin. The counters' next values are now kept wires
+  (rtl/hyper_distribution.sv), and the paths met with +10.9 ps.
+- ``scan_en`` had become one chain of about 130 buffers, 6.6 ns long. It is
+  now a tree in each clock region, split in four by place (552 buffers).
+- Port buffers now stand at their ports. Placed among their logic, they left
+  the ports' own drivers a 100 um wire.
+- Chain 4's scan ports counted from ``core_clk`` while its flops are on
+  ``apb_pclk``; both SDCs now give them ``apb_pclk``.
+- The input ports need about 90 ps of hold at FF for the same reason as the
+  port setup. The HB delay cells are freed for hold repair. On the global
+  routes the hold repair stopped at its first move for over 30 minutes in two
+  runs, so the route stage repairs hold on placement parasitics.
+- At global route, 507 nets broke the 320 ps slew limit, most of them 218 um
+  repeater hops over the west slices that the global router ran up the
+  slices' own 2.16 um margins on M3. Closing those margins below M7 left nine
+  hops with no M7 track beside the straps, and the global route did not
+  converge, so the margins stay open (see the closing note of this record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - SS setup (ps)
+     - FF hold (ps)
+     - slew violators
+   * - repair, placement (M2/M5 estimate)
+     - +5.7
+     - not repaired
+     - 18
+   * - repair, global route estimate
+     - -4.9
+     - not repaired
+     - 257 to 507
+   * - after the tree, repaired and legalized
+     - +0.5
+     - +6.2
+     - not measured
+   * - global route
+     - -9.0
+     - -13.8
+     - 507
+   * - after repair on the global routes
+     - -38.9
+     - +3.0
+     - 246
