@@ -80,3 +80,23 @@ this file.
      - not run
      - not measured
      - top-02-closed-at-placement.rst
+   * - slice-05
+     - epd_slice
+     - GDS, signoff run (SIGNOFF PASS)
+     - +27.9 (SS, signoff)
+     - 0
+     - +11.7 (FF, signoff)
+     - 0
+     - 0
+     - 7,333
+     - slice-05-signoff.rst
+   * - top-03
+     - epd
+     - GDS, signoff run
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - see the record
+     - see the record
+     - top-03-routed.rst

@@ -1,6 +1,9 @@
 # EPD top level
 include = "signoff/epd.limits.toml"
 design = "design.json"
+# Read flat with its eight slices, the top holds about 2.8 million instances
+# with fill, so every tool gets twice its time
+patience = 2
 
 [vars]
 top_build = "build/epd"
