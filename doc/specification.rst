@@ -443,9 +443,19 @@ with 5% on-chip variation.
 
 The ``core_clk`` tree of the top runs from the elbow up the west arm and
 along the strip to the clock pin of each slice, at the middle of its port
-edge. The registers of the top are balanced to the mean insertion delay
-inside the slices. SRAM clock pins hang on the register tree rather than on
-a separate macro tree. The ``apb_pclk`` tree stays in the elbow.
+edge. It is a trunk with a root buffer at the pin, a hub where the arms
+meet, and a buffer in each channel and over each south slice. Each of eight
+regions (the elbow, the three channels and the four strip segments) has a
+tap with a local tree, and each slice's clock pin hangs on its region's
+trunk net through a buffer of its own. Delay chains bring each region's
+registers, and each slice's registers through the slice's clock tree path
+(231 ps at SS), to the latest region, about 780 ps at SS
+(runs/top-03-routed.rst). SRAM clock pins hang on the register tree rather
+than on a separate macro tree. The ``apb_pclk`` tree stays in the elbow.
+
+Because the port delays count from the registers' mean arrival, the
+derates on the insertion delay do not cancel on a port path. Each top port
+loses about 80 ps of setup at SS and needs about 90 ps of hold at FF.
 
 Reset length
 ~~~~~~~~~~~~

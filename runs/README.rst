@@ -92,11 +92,11 @@ this file.
      - slice-05-signoff.rst
    * - top-03
      - epd
-     - GDS, signoff run
-     - see the record
-     - see the record
-     - see the record
+     - global route with repair (detailed route not finished)
+     - -38.9 (GR)
+     - -1,863.8 (GR)
+     - +3.0 (FF, GR)
      - 0
-     - see the record
-     - see the record
+     - not run
+     - not measured
      - top-03-routed.rst

@@ -92,3 +92,36 @@ Findings on the way
      - -38.9
      - +3.0
      - 246
+
+The router's own last estimate, after the repair on the global routes, is
+-38.9 ps of setup (TNS -1,864 ps) and +3.0 ps of hold at FF, with 246 nets
+above the slew limit. The worst are the 218 um hops over ``u_slice_0`` that
+the global router runs up the slice's margin on M3 (735.8 ps at
+``wire1397/A``).
+
+State when this was written
+---------------------------
+
+Detailed routing was running: 9,108 violations after the first pass and
+2,651 at 70% of the second, about 20 minutes a pass at 6 threads. Fill, the
+GDS, the extraction and ``signoff run signoff/epd.toml`` had not run, nor had
+flat timing, ``make handoff`` or the top's scan shift and reset simulations.
+An earlier attempt of this stage stopped at once because ``detailed_route``
+no longer takes ``-bottom_routing_layer``; the layers are now set by
+``set_routing_layers``.
+
+The project's own checks on the database after the tree
+(``make checks-top CHECK_TOP_STAGE=cts``) pass:
+
+.. code-block:: text
+
+   check_vt: ok: SLVT share 10.6%, at most 35%
+   check_spares: ok: spares take 83.4 um2 of 4131 um2 of logic cells, 2.02%
+   check_spares: ok: every core point within 28.9 um of a spare cluster, worst at (2.2, 226.0)
+   check_spares: ok: all 88 spare flops on clock-tree leaves
+   check_outline: ok: L area 234235.9 um2 against 234200.0 um2 in the specification (+0.02%)
+   check_outline: ok: all 26 channels at most 12 um wide
+
+Next: finish the detailed route, then fix the remaining slew and setup by a
+scripted ECO on the routed database (stronger drivers on the hops over the
+slices), and run the top's sign-off, flat timing and the hand-off target.

@@ -2,43 +2,58 @@
 
 The Antisana-EPD is the attention entropy-parameter decoder of a learned-image decoder chip. For each position it gives the range decoder a mean and a scale index for all 128 latent channels, computed by an attention context model over a causal window of already decoded latents. It is built in ASAP7 at 1.125 GHz as eight identical hardened slices of 16 channels in an L-shaped top, and a metal-only B0 respin will carry two model changes.
 
-<img src="doc/pictures/epd_slice_place.png" alt="Placed slice, registers coloured by unit" width="160">
+<img src="doc/pictures/epd_slice_route.png" alt="Routed slice" width="160">
 
-The design is not signed off. Both levels are synthesized and placed at full size and meet setup at placement; the slice is also routed, with a GDS and a first sign-off run. The top's clock tree and routing, and the B0 respin, are not done yet.
+The slice is signed off (SIGNOFF PASS). The top has its clock trees and global routes; its detailed route, GDS and sign-off run are not finished. The B0 respin is not started.
+
+## RTL freeze
+
+The RTL is frozen at commit `a94c744`. From there on, an RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 ## Targets
 
-Figures come from the runs named in the last column, made on the RTL and flow of commit `81aa865` and earlier (the slice's routed run on `9da9d3c`). Every slack rests on the fakeram Liberty, which has only a typical view, so slacks are estimates.
+Slice figures come from the passing sign-off run of runs/slice-05 (flow at commit `9c12878`). Top figures are the flow's own, at the stage named, from runs/top-03 (flow at commit `ffb12ba` with the route stage of `37a1b87`), and are not sign-off figures. Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput | `position_cycles * lanes <= 512` | 64 x 8 = 512 | bench `+test=workload` |
-| latency without contention | 240 cycles | 172 cycles | bench `+test=latency` |
-| slice setup slack at placement (SS, scan, 5% OCV) | -44 ps (trial target) | +14.9 ps (TNS 0) | runs/slice-03 |
-| top setup slack at placement (SS, scan, 5% OCV) | -44 ps (trial target) | +1.5 ps (TNS 0); -26.2 ps at global route | runs/top-02 |
-| setup and hold in every mode and corner | no negative slack | slice routed: +23.0 ps setup (SS), +4.1 ps hold (FF); top not routed | `signoff` slack, runs/slice-04, runs/signoff.csv |
-| cells | planned 28,000 a slice, 14,000 top | 47,192 a slice, 15,610 top (synthesis) | runs/size-01 |
-| SLVT share | at most 35% | 16.2% (slice, after repair) | slice flow log |
-| slice utilization at floorplan | 53% | 53.0% | `scripts/check_floorplan.tcl` |
-| channels between slices | at most 12 um | 11.88 um west arm and strip, south slices abut | runs/top-02 |
-| routing layers | M1-M6 slice, M1-M7 top | slice routed on M1-M6; top not routed | `signoff` routing |
-| static IR drop | 2% slice, 1% top | slice 0.57%; top not measured | `signoff` ir |
-| spare cells | 2-3% of cell area, cluster within 30 um | slice 2.55%, 24.8 um; top 2.65%, 29.2 um | flow logs |
-| scan chains | at most 1,500 flops | slice 5 chains of 1,225 to 1,229; top core chains up to about 1,239, APB chain 204 | `scripts/check_floorplan.tcl` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20; second draw 29 and 20 (survivors argued in doc/verification.rst) | `signoff` mutants |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage |
-| B0 respin | at most 30 spare gates a change | not started | |
+| target | limit | slice | top | run |
+|---|---|---|---|---|
+| throughput | `position_cycles * lanes <= 512` | 64 x 8 = 512 | | bench `+test=workload` |
+| latency without contention | 240 cycles | 172 cycles | | bench `+test=latency` |
+| setup, every mode and corner | no negative slack | +27.9 ps (func SS) | +0.5 ps after the tree; -38.9 ps (TNS -1.86 ns) at global route after repair | `signoff` slack; top: flow log |
+| hold, every mode and corner | no negative slack | +11.7 ps (shift FF) | +3.0 ps (FF) at global route after repair | `signoff` slack; top: flow log |
+| flat timing across the levels | no negative slack | | not run: needs the top's sign-off netlist and SPEF | `make flat-timing` |
+| clock latency, skew (SS) | | 261 ps, 28.0 ps | 769 to 794 ps, region means and slices within 25 ps | `signoff` clocks; top: flow/epd/cts.tcl |
+| DRC, LVS | clean | 0, pass | not reached | `signoff` drc, lvs |
+| global route overflow | 0 | 0 | 0 | flow logs |
+| static IR drop | 2% slice, 1% top | 0.46% | not measured | `signoff` ir |
+| power on the workload (TT) | | 37.4 mW | not measured | `signoff` power |
+| cells | planned 28,000 a slice, 14,000 top | 47,918 synthesized, 57,643 placed | 15,622 synthesized, 29,378 after the tree | `signoff` size; top: flow log |
+| SLVT share | at most 35% | 13.1% | 10.6% after the tree | `scripts/check_vt.tcl` |
+| slice core at 53% starting utilization | rectangular | 105.19 x 210.87 um, 53.0% | | `scripts/check_outline.tcl` |
+| L outline | from the slice | | 564.6 x 1,139.7 um, 234,200 um2 | `scripts/check_outline.tcl` |
+| channels between slices | at most 12 um | | 26 channels, widest 11.88 um | `scripts/check_outline.tcl` |
+| spare cells | 2-3% of cell area, cluster within 30 um | 2.28%, 25.3 um | 2.02%, 28.9 um after the tree | `scripts/check_spares.tcl` |
+| B0 provisions | `round_half` on all 16 lanes, 120 ps on the exponent registers | 16 of 16, 161.6 ps | | `scripts/check_b0.tcl` |
+| scan chains | at most 1,500 flops | 5 chains, 256 bits shifted through each | 5 chains of 202 to 1,243 flops; shift not simulated on this netlist | `make scan-shift`; top: flow log |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | | `signoff` mutants |
+| coverage | 90% of lines and branches | 100%, 100% | | `signoff` coverage |
+| B0 respin | at most 30 spare gates a change | not started | | |
 
 ## Status
 
-Closed: the specification (doc/specification.rst, doc/interface.rst, doc/slice_schedule.rst), the design-review table (doc/design_review.rst), the RTL of both levels, the bit-accurate reference model (model/) with its cases (tests/cases/), the self-checking testbench (tb/), and the flow of both levels through placement with scan, power grid and spares.
+Closed: the specification (doc/specification.rst, doc/interface.rst, doc/slice_schedule.rst), the design-review table (doc/design_review.rst), the RTL of both levels (frozen), the reference model (model/) with its cases (tests/cases/), the self-checking testbench (tb/), the slice from RTL to GDS with SIGNOFF PASS, and the project's own checks and flat timing in `sta`, each seen to fail on a bad input (doc/verification.rst). The top's flow is written to GDS and has run through global routing; `make handoff` is written but has not run, because the top has no final database yet.
 
-Open: the top's clock tree, routing and GDS, the hand-off views target, the top's `signoff` run, its IR drop, flat timing across the levels, the own checks of SLVT share, channels, L area and B0 provisions, RTL freeze, and the B0 ECO. The slice's last sign-off run passed 26 checks and left rtl open (not yet diagnosed, in signoff/pending); its figures are recorded in runs/signoff.csv. The scan shift and four-state reset simulations pass at both levels (`make scan-shift`, `make reset-x`).
+Open:
+
+- The top's detailed route, fill, GDS and whole sign-off run. The route stage was still in detailed routing when this was written (9,108 violations after the first pass, 2,651 at 70% of the second).
+- The top's setup at global route is -38.9 ps and 246 nets break the 320 ps slew limit there, most of them 218 um repeater hops over the west slices that the global router runs up the slices' own margins on M3 (runs/top-03).
+- Flat timing, the top's IR drop, power, DRC and LVS, `make handoff` and the scan shift and reset simulations of the top all wait for the routed top.
+- The top's spare share (2.02% after the tree) falls as repair adds cells, and may end below 2%.
+- The B0 ECO.
 
 ## Tools
 
 - `signoff`, the project's sign-off command. Only SIGNOFF PASS at every level is signed off.
-- OpenROAD and OpenROAD-flow-scripts (found through `$FLOW_HOME`), with the ASAP7 platform
+- OpenROAD, OpenSTA (`sta`) and OpenROAD-flow-scripts (found through `$FLOW_HOME`), with the ASAP7 platform
 - Yosys with `read_slang`
 - Verilator and Icarus Verilog
 - KLayout and its Python module
@@ -48,13 +63,15 @@ Open: the top's clock tree, routing and GDS, the hand-off views target, the top'
 
 ```
 bash .ci/run        # what CI runs: make ci
-make repair         # the slice through placement, in build/epd_slice
-make slice          # the slice on to its clock tree, routing and GDS
-make epd            # the top through placement, in build/epd (needs the slice)
-make scan-shift     # shift a pattern through every chain of both levels
-make reset-x        # release the resets of both levels from an unknown state
+make slice          # the slice from RTL to GDS, in build/epd_slice
+make epd            # the top from the slice's views to GDS, in build/epd
+make signoff        # both levels, then sign-off of each, flat timing, own checks, scan and reset simulations
+make handoff        # GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels, in build/handoff
+make checks-bad     # show that each of the project's own checks fails on a bad input
 ```
 
-`make ci` runs the model's self-checks, regenerates the test cases and compares them, runs the testbench through `signoff` at both levels, the mutant check, the slice flow from a clean build through placement with its floorplan, constraint and early sign-off checks, and the top's synthesis with its early sign-off. It took about 18 minutes on 4 cores in a clean clone.
+Each flow stage is redone only when the content of its inputs or its command changes. The slice flow runs at 6 threads (`SLICE_THREADS`) and the top at 6 (`TOP_CORES`); the placer and router repeat exactly only at a fixed count. The hand-off SDCs source the sign-off tool's `sdc.tcl` for `at_mean_arrival`.
+
+`make ci` runs the model's self-checks, regenerates the test cases and compares them, runs the testbench through `signoff` at both levels, the coverage and mutant checks, the slice flow from a clean build through placement with its floorplan, constraint and early sign-off checks, and the top's synthesis with its early sign-off. It took about 12 minutes on 8 cores in a clean clone with an empty HOME.
 
 Generated files go to `build/`, which is not committed and may be a link to a cache folder.
