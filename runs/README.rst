@@ -92,11 +92,11 @@ this file.
      - slice-05-signoff.rst
    * - top-03
      - epd
-     - global route with repair (detailed route not finished)
-     - -38.9 (GR)
-     - -1,863.8 (GR)
-     - +3.0 (FF, GR)
+     - GDS (flow's extraction); signoff run not finished
+     - -191.7
+     - -35,463
+     - -134.0 (FF)
      - 0
-     - not run
+     - 0 (router)
      - not measured
      - top-03-routed.rst

@@ -99,13 +99,56 @@ above the slew limit. The worst are the 218 um hops over ``u_slice_0`` that
 the global router runs up the slice's margin on M3 (735.8 ps at
 ``wire1397/A``).
 
-State when this was written
----------------------------
+After detailed routing
+----------------------
 
-Detailed routing was running: 9,108 violations after the first pass and
-2,651 at 70% of the second, about 20 minutes a pass at 6 threads. Fill, the
-GDS, the extraction and ``signoff run signoff/epd.toml`` had not run, nor had
-flat timing, ``make handoff`` or the top's scan shift and reset simulations.
+Detailed routing ended with 0 violations after four passes (9,108, then
+1,463, then 0), and the stage filled the rows, extracted the routes and wrote
+the GDS (198 MB). On the extracted routes the flow reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - setup TNS (ps)
+     - hold (ps)
+     - hold TNS (ps)
+   * - SS
+     - -191.7
+     - -35,463
+     - -117.9
+     - -12,575
+   * - FF
+     - +8.8
+     - 0
+     - -134.0
+     - -23,375
+
+The worst setup paths are the hyper data inputs into ``hyper_data_q`` and
+the worst hold paths the broadcast stages from one west channel to the
+next. Both come from the trunk. After routing, the taps of the west channels
+are clocked far later than balanced:
+
+.. code-block:: text
+
+   tap output (SS, late)   corner 520.4   channel1 823.9   channel2 1016.9   channel3 1075.4 ps
+                           strip7 692.2   strip5 693.4     strip3 682.5       strip1 670.4 ps
+
+Each 227 um hop of the west spine came out about 130 ps slower than its
+estimate on M7, as the signal hops over the slices did: the global router
+runs them up the slices' own margins on lower layers. The strip, which has no
+such hops, stayed within 25 ps. The next run has to keep the trunk's hops on
+M7 (a layer range or a non-default rule for those eight nets, or the margins
+closed with room for the nine hops that overflowed), and then balance the
+chains again on extracted parasitics, as a scripted ECO on the routed
+database.
+
+State at the end of this run
+----------------------------
+
+``signoff run signoff/epd.toml`` was started on this GDS. Flat timing,
+``make handoff`` and the top's scan shift and reset simulations had not run.
 An earlier attempt of this stage stopped at once because ``detailed_route``
 no longer takes ``-bottom_routing_layer``; the layers are now set by
 ``set_routing_layers``.
@@ -121,7 +164,3 @@ The project's own checks on the database after the tree
    check_spares: ok: all 88 spare flops on clock-tree leaves
    check_outline: ok: L area 234235.9 um2 against 234200.0 um2 in the specification (+0.02%)
    check_outline: ok: all 26 channels at most 12 um wide
-
-Next: finish the detailed route, then fix the remaining slew and setup by a
-scripted ECO on the routed database (stronger drivers on the hops over the
-slices), and run the top's sign-off, flat timing and the hand-off target.

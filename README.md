@@ -4,7 +4,7 @@ The Antisana-EPD is the attention entropy-parameter decoder of a learned-image d
 
 <img src="doc/pictures/epd_slice_route.png" alt="Routed slice" width="160">
 
-The slice is signed off (SIGNOFF PASS). The top has its clock trees and global routes; its detailed route, GDS and sign-off run are not finished. The B0 respin is not started.
+The slice is signed off (SIGNOFF PASS). The top is routed with 0 router violations and has a GDS, but it misses setup and hold by up to 192 ps after extraction, because its clock trunk came out unbalanced on the west arm (runs/top-03). The B0 respin is not started.
 
 ## RTL freeze
 
@@ -18,11 +18,11 @@ Slice figures come from the passing sign-off run of runs/slice-05 (flow at commi
 |---|---|---|---|---|
 | throughput | `position_cycles * lanes <= 512` | 64 x 8 = 512 | | bench `+test=workload` |
 | latency without contention | 240 cycles | 172 cycles | | bench `+test=latency` |
-| setup, every mode and corner | no negative slack | +27.9 ps (func SS) | +0.5 ps after the tree; -38.9 ps (TNS -1.86 ns) at global route after repair | `signoff` slack; top: flow log |
-| hold, every mode and corner | no negative slack | +11.7 ps (shift FF) | +3.0 ps (FF) at global route after repair | `signoff` slack; top: flow log |
+| setup, every mode and corner | no negative slack | +27.9 ps (func SS) | -191.7 ps (TNS -35.5 ns) at SS after extraction | `signoff` slack; top: flow log |
+| hold, every mode and corner | no negative slack | +11.7 ps (shift FF) | -134.0 ps (TNS -23.4 ns) at FF after extraction | `signoff` slack; top: flow log |
 | flat timing across the levels | no negative slack | | not run: needs the top's sign-off netlist and SPEF | `make flat-timing` |
-| clock latency, skew (SS) | | 261 ps, 28.0 ps | 769 to 794 ps, region means and slices within 25 ps | `signoff` clocks; top: flow/epd/cts.tcl |
-| DRC, LVS | clean | 0, pass | not reached | `signoff` drc, lvs |
+| clock latency, skew (SS) | | 261 ps, 28.0 ps | balanced to 25 ps at 780 ps on estimates; after routing the west channels' taps run 300 to 555 ps behind the elbow's | `signoff` clocks; top: flow log |
+| DRC, LVS | clean | 0, pass | 0 router violations; sign-off decks not finished | `signoff` drc, lvs |
 | global route overflow | 0 | 0 | 0 | flow logs |
 | static IR drop | 2% slice, 1% top | 0.46% | not measured | `signoff` ir |
 | power on the workload (TT) | | 37.4 mW | not measured | `signoff` power |
@@ -44,9 +44,10 @@ Closed: the specification (doc/specification.rst, doc/interface.rst, doc/slice_s
 
 Open:
 
-- The top's detailed route, fill, GDS and whole sign-off run. The route stage was still in detailed routing when this was written (9,108 violations after the first pass, 2,651 at 70% of the second).
-- The top's setup at global route is -38.9 ps and 246 nets break the 320 ps slew limit there, most of them 218 um repeater hops over the west slices that the global router runs up the slices' own margins on M3 (runs/top-03).
-- Flat timing, the top's IR drop, power, DRC and LVS, `make handoff` and the scan shift and reset simulations of the top all wait for the routed top.
+- The top's clock trunk after routing: each 227 um hop of the west spine came out about 130 ps slower than estimated, so the west channels are clocked 300 to 555 ps after the elbow, and the top misses setup by 191.7 ps (hyper inputs) and hold by 134.0 ps (broadcast stages between channels). The trunk's hops must be held on M7 and the chains balanced again on extracted parasitics (runs/top-03).
+- The top's whole `signoff run`, its IR drop, power, DRC and LVS, and the pending list that follows from them. The run was started on this GDS but had not finished.
+- 246 nets over the slew limit at global route, most of them hops over the west slices that the router runs up the slices' own margins on M3.
+- Flat timing, `make handoff` and the top's scan shift and reset simulations wait for the top's sign-off outputs.
 - The top's spare share (2.02% after the tree) falls as repair adds cells, and may end below 2%.
 - The B0 ECO.
 
