@@ -164,3 +164,10 @@ The project's own checks on the database after the tree
    check_spares: ok: all 88 spare flops on clock-tree leaves
    check_outline: ok: L area 234235.9 um2 against 234200.0 um2 in the specification (+0.02%)
    check_outline: ok: all 26 channels at most 12 um wide
+
+.. image:: ../doc/pictures/epd_route.png
+   :width: 200
+
+The picture is drawn from the top's GDS with ``flow/scripts/layout_picture.py``
+(``PICTURE_BUILD=build/epd PICTURE_NAME=epd_route PICTURE_SCALE=1.5
+PICTURE_DEPTH=2``). M7, in cyan, carries the west arm's buses over the slices.

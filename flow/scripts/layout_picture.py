@@ -1,11 +1,15 @@
-# Routed slice picture
+# Routed layout picture of a level
 
 import os
 import klayout.db as db
 import klayout.lay as lay
 
-build = os.environ["SLICE_BUILD"]
+build = os.environ.get("PICTURE_BUILD", os.environ.get("SLICE_BUILD"))
 out = os.environ["PICTURE_DIR"]
+picture_name = os.environ.get("PICTURE_NAME", "epd_slice_route")
+scale = float(os.environ.get("PICTURE_SCALE", "8"))
+depth = int(os.environ.get("PICTURE_DEPTH", "0"))
+prefix = os.environ.get("PICTURE_PREFIX", "slice")
 os.makedirs(out, exist_ok=True)
 
 # Metals by their GDS numbers, drawn bottom up
@@ -14,6 +18,7 @@ os.makedirs(out, exist_ok=True)
 metals = {
     "outline": (100, 0x404040), "M1": (19, 0x606060), "M2": (20, 0x3060ff),
     "M3": (30, 0x30c030), "M4": (40, 0xffa020), "M5": (50, 0xff3030), "M6": (60, 0xe040e0),
+    "M7": (70, 0x40e0e0),
 }
 
 layout = db.Layout()
@@ -35,11 +40,15 @@ for name, (number, colour) in metals.items():
     properties.dither_pattern = 1 if name != "outline" else 0
     properties.name = name
     view.insert_layer(view.end_layers(), properties)
-view.max_hier()
+# Draw the whole hierarchy, or only the top levels of a large one
+if depth:
+    view.max_hier_levels = depth
+else:
+    view.max_hier()
 view.zoom_fit()
 
-# Write at about 8 pixels a micron
+# Write at about 8 pixels a micron, or the scale given
 box = view.active_cellview().cell.dbbox()
-path = os.path.join(out, "epd_slice_route.png")
-view.save_image(path, int(box.width() * 8), int(box.height() * 8))
-print(f"slice: wrote {path}")
+path = os.path.join(out, picture_name + ".png")
+view.save_image(path, int(box.width() * scale), int(box.height() * scale))
+print(f"{prefix}: wrote {path}")

@@ -2,7 +2,7 @@
 
 The Antisana-EPD is the attention entropy-parameter decoder of a learned-image decoder chip. For each position it gives the range decoder a mean and a scale index for all 128 latent channels, computed by an attention context model over a causal window of already decoded latents. It is built in ASAP7 at 1.125 GHz as eight identical hardened slices of 16 channels in an L-shaped top, and a metal-only B0 respin will carry two model changes.
 
-<img src="doc/pictures/epd_slice_route.png" alt="Routed slice" width="160">
+<img src="doc/pictures/epd_slice_route.png" alt="Routed slice" width="160"> <img src="doc/pictures/epd_route.png" alt="Routed top, M7 in cyan over the west slices" width="160">
 
 The slice is signed off (SIGNOFF PASS). The top is routed with 0 router violations and has a GDS, but it misses setup and hold by up to 192 ps after extraction, because its clock trunk came out unbalanced on the west arm (runs/top-03). The B0 respin is not started.
 
