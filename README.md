@@ -4,7 +4,7 @@ The Antisana-EPD is the attention entropy-parameter decoder of a learned-image d
 
 <img src="doc/pictures/epd_slice_route.png" alt="Routed slice" width="160"> <img src="doc/pictures/epd_route.png" alt="Routed top, M7 in cyan over the west slices" width="160">
 
-The slice is signed off (SIGNOFF PASS). The top is routed with 0 router violations and has a GDS, but it misses setup and hold by up to 192 ps after extraction, because its clock trunk came out unbalanced on the west arm (runs/top-03). The B0 respin is not started.
+The slice is signed off (SIGNOFF PASS). The top is routed with 0 router violations and has a GDS, and its first whole sign-off run misses setup by 64 ps and hold by 134 ps, because its clock trunk came out unbalanced on the west arm after routing (runs/top-03, misses in `signoff/pending`). The B0 respin is not started.
 
 ## RTL freeze
 
@@ -12,20 +12,20 @@ The RTL is frozen at commit `a94c744`. From there on, an RTL change needs a reas
 
 ## Targets
 
-Slice figures come from the passing sign-off run of runs/slice-05 (flow at commit `9c12878`). Top figures are the flow's own, at the stage named, from runs/top-03 (flow at commit `ffb12ba` with the route stage of `37a1b87`), and are not sign-off figures. Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates.
+Slice figures come from the passing sign-off run of runs/slice-05 (flow at commit `9c12878`). Top figures come from the top's first whole sign-off run, not finished when this was written (drc and routing still running), or from the flow where the row says so, both of runs/top-03 (flow at commit `ffb12ba` with the route stage of `37a1b87`). Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates.
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
 | throughput | `position_cycles * lanes <= 512` | 64 x 8 = 512 | | bench `+test=workload` |
 | latency without contention | 240 cycles | 172 cycles | | bench `+test=latency` |
-| setup, every mode and corner | no negative slack | +27.9 ps (func SS) | -191.7 ps (TNS -35.5 ns) at SS after extraction | `signoff` slack; top: flow log |
-| hold, every mode and corner | no negative slack | +11.7 ps (shift FF) | -134.0 ps (TNS -23.4 ns) at FF after extraction | `signoff` slack; top: flow log |
+| setup, every mode and corner | no negative slack | +27.9 ps (func SS) | -64.3 ps (func SS), 149 endpoints, 4.07 ns in all | `signoff` slack |
+| hold, every mode and corner | no negative slack | +11.7 ps (shift FF) | -134.0 ps (FF), 240 endpoints, 13.6 ns in all | `signoff` slack |
 | flat timing across the levels | no negative slack | | not run: needs the top's sign-off netlist and SPEF | `make flat-timing` |
-| clock latency, skew (SS) | | 261 ps, 28.0 ps | balanced to 25 ps at 780 ps on estimates; after routing the west channels' taps run 300 to 555 ps behind the elbow's | `signoff` clocks; top: flow log |
-| DRC, LVS | clean | 0, pass | 0 router violations; sign-off decks not finished | `signoff` drc, lvs |
+| clock latency, skew (SS) | port skew 5% of the period | 261 ps, 28.0 ps; port skew 16.4 ps | port skew 88.8 ps against 44.4 ps; after routing the west channels' taps run 300 to 555 ps behind the elbow's | `signoff` clocks; top: flow log |
+| DRC, LVS | clean | 0, pass | LVS pass; DRC still running; 0 router violations | `signoff` drc, lvs |
 | global route overflow | 0 | 0 | 0 | flow logs |
-| static IR drop | 2% slice, 1% top | 0.46% | not measured | `signoff` ir |
-| power on the workload (TT) | | 37.4 mW | not measured | `signoff` power |
+| static IR drop | 2% slice, 1% top | 0.46% | not measured: the analysis stops on 484 spare cells without supply connections | `signoff` ir |
+| power on the workload (TT) | | 37.4 mW | power check passes; figure in the run's report, not yet written | `signoff` power |
 | cells | planned 28,000 a slice, 14,000 top | 47,918 synthesized, 57,643 placed | 15,622 synthesized, 29,378 after the tree | `signoff` size; top: flow log |
 | SLVT share | at most 35% | 13.1% | 10.6% after the tree | `scripts/check_vt.tcl` |
 | slice core at 53% starting utilization | rectangular | 105.19 x 210.87 um, 53.0% | | `scripts/check_outline.tcl` |
@@ -42,13 +42,13 @@ Slice figures come from the passing sign-off run of runs/slice-05 (flow at commi
 
 Closed: the specification (doc/specification.rst, doc/interface.rst, doc/slice_schedule.rst), the design-review table (doc/design_review.rst), the RTL of both levels (frozen), the reference model (model/) with its cases (tests/cases/), the self-checking testbench (tb/), the slice from RTL to GDS with SIGNOFF PASS, and the project's own checks and flat timing in `sta`, each seen to fail on a bad input (doc/verification.rst). The top's flow is written to GDS and has run through global routing; `make handoff` is written but has not run, because the top has no final database yet.
 
-Open:
+Open (the top's rows are in `signoff/pending`):
 
-- The top's clock trunk after routing: each 227 um hop of the west spine came out about 130 ps slower than estimated, so the west channels are clocked 300 to 555 ps after the elbow, and the top misses setup by 191.7 ps (hyper inputs) and hold by 134.0 ps (broadcast stages between channels). The trunk's hops must be held on M7 and the chains balanced again on extracted parasitics (runs/top-03).
-- The top's whole `signoff run`, its IR drop, power, DRC and LVS, and the pending list that follows from them. The run was started on this GDS but had not finished.
-- 246 nets over the slew limit at global route, most of them hops over the west slices that the router runs up the slices' own margins on M3.
-- Flat timing, `make handoff` and the top's scan shift and reset simulations wait for the top's sign-off outputs.
-- The top's spare share (2.02% after the tree) falls as repair adds cells, and may end below 2%.
+- The top's clock trunk after routing: each 227 um hop of the west spine came out about 130 ps slower than estimated, so the west channels are clocked 300 to 555 ps after the elbow. Sign-off reads setup -64.3 ps (hyper inputs), hold -134.0 ps (broadcast stages between channels) and 88.8 ps of port skew. The trunk's hops must be held on M7 and the chains balanced again on extracted parasitics (runs/top-03).
+- 579 pins over the slew limit at SS, most of them hops over the west slices that the router runs up the slices' own margins on M3.
+- The top's spare cells are not on the supplies (grid fails, ir cannot run). The spare script is fixed and takes effect from the next placement.
+- The top's equiv and rtl see the slices' scan inputs rewired after synthesis, and its gatesim stops at 0 ns on a slice assertion that judges before reset.
+- Flat timing, `make handoff` and the top's scan shift and reset simulations have not run on the routed top.
 - The B0 ECO.
 
 ## Tools
