@@ -144,11 +144,51 @@ closed with room for the nine hops that overflowed), and then balance the
 chains again on extracted parasitics, as a scripted ECO on the routed
 database.
 
+First sign-off run
+------------------
+
+``signoff run signoff/epd.toml`` on this GDS (patience 2). When this was
+written, drc and routing were still running. The rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - checks
+     - result
+   * - lock, design, size, bench, structure, coverage, mutants, placement,
+       crossings, lvs, parasitics, corners, macros, constrained, exceptions,
+       sdc, power
+     - pass
+   * - slack
+     - setup -64.3 ps at func SS (hyper_data into ``hyper_data_q``, 149
+       endpoints, 4.07 ns in all); hold -117.9 ps at SS, -126.4 ps at TT,
+       -134.0 ps at FF (broadcast stages between west channels, 240
+       endpoints at FF); output hold -16.7 ps on ``scan_out[44]`` at FF
+   * - clocks
+     - port skew 88.8 ps at SS against 44.4 ps (all 336 port registers)
+   * - electrical
+     - 579 pins over the 320 ps slew limit at SS, worst 981 ps at
+       ``wire2513/A``
+   * - grid, ir
+     - 968 supply pins of spare cells on no net (the top's spares are made
+       dont_touch, and global_connect skips them), so ir cannot count their
+       current
+   * - equiv, rtl
+     - 40 slice scan inputs (``u_slice_*/scan_in[*]``) rewired after
+       synthesis by the top's scan stitching
+   * - gatesim
+     - every run stops at 0 ns on the slice RTL's assertion in
+       ``output_stage.sv`` line 173, before any reset has acted
+
+Each miss has its row in ``signoff/pending``. The spares' supplies are
+fixed in ``flow/epd/spares.tcl`` for the next placement.
+
 State at the end of this run
 ----------------------------
 
-``signoff run signoff/epd.toml`` was started on this GDS. Flat timing,
-``make handoff`` and the top's scan shift and reset simulations had not run.
+Flat timing (``make flat-timing``) was started on this run's netlist and
+SPEF. ``make handoff`` and the top's scan shift and reset simulations had
+not run.
 An earlier attempt of this stage stopped at once because ``detailed_route``
 no longer takes ``-bottom_routing_layer``; the layers are now set by
 ``set_routing_layers``.
