@@ -186,9 +186,20 @@ fixed in ``flow/epd/spares.tcl`` for the next placement.
 State at the end of this run
 ----------------------------
 
-Flat timing (``make flat-timing``) was started on this run's netlist and
-SPEF. ``make handoff`` and the top's scan shift and reset simulations had
-not run.
+Flat timing (``make flat-timing``) on this run's netlist and SPEF, func
+mode (the shift runs had not finished):
+
+.. code-block:: text
+
+   flat_timing: func SS setup wns -174.1 ps tns -30392.0 ps failing 288 worst hyper_data[22] -> u_hyper_distribution.hyper_data_q[22]$_DFF_P_/D
+   flat_timing: func SS hold wns -118.5 ps tns -11873.7 ps failing 171
+   flat_timing: func SS clock core_clk latency 629.98 ps ... to 1199.30 ps at u_slice_6/u_projection.latent_q[2][86]$_DFFE_PP_/CLK, skew 569.31 ps
+   flat_timing: func SS clock_slew core_clk worst 607.32 ps at clkspine_west_2/A, 61649 pins, no clock-path limit in the SDC
+   flat_timing: func FF hold wns -134.3 ps tns -22840.5 ps failing 351
+
+The 607 ps slew at the input of the second west spine buffer confirms that
+the trunk's hop runs on a resistive layer. ``make handoff`` and the top's scan
+shift and reset simulations had not run.
 An earlier attempt of this stage stopped at once because ``detailed_route``
 no longer takes ``-bottom_routing_layer``; the layers are now set by
 ``set_routing_layers``.

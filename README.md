@@ -20,7 +20,7 @@ Slice figures come from the passing sign-off run of runs/slice-05 (flow at commi
 | latency without contention | 240 cycles | 172 cycles | | bench `+test=latency` |
 | setup, every mode and corner | no negative slack | +27.9 ps (func SS) | -64.3 ps (func SS), 149 endpoints, 4.07 ns in all | `signoff` slack |
 | hold, every mode and corner | no negative slack | +11.7 ps (shift FF) | -134.0 ps (FF), 240 endpoints, 13.6 ns in all | `signoff` slack |
-| flat timing across the levels | no negative slack | | not run: needs the top's sign-off netlist and SPEF | `make flat-timing` |
+| flat timing across the levels | no negative slack | | func: setup -174.1 ps at SS, hold -134.3 ps at FF, flat core_clk skew 569 ps (SS); shift runs not finished | `make flat-timing` on the top's sign-off netlist and SPEF |
 | clock latency, skew (SS) | port skew 5% of the period | 261 ps, 28.0 ps; port skew 16.4 ps | port skew 88.8 ps against 44.4 ps; after routing the west channels' taps run 300 to 555 ps behind the elbow's | `signoff` clocks; top: flow log |
 | DRC, LVS | clean | 0, pass | LVS pass; DRC still running; 0 router violations | `signoff` drc, lvs |
 | global route overflow | 0 | 0 | 0 | flow logs |
@@ -48,7 +48,7 @@ Open (the top's rows are in `signoff/pending`):
 - 579 pins over the slew limit at SS, most of them hops over the west slices that the router runs up the slices' own margins on M3.
 - The top's spare cells are not on the supplies (grid fails, ir cannot run). The spare script is fixed and takes effect from the next placement.
 - The top's equiv and rtl see the slices' scan inputs rewired after synthesis, and its gatesim stops at 0 ns on a slice assertion that judges before reset.
-- Flat timing, `make handoff` and the top's scan shift and reset simulations have not run on the routed top.
+- `make handoff` and the top's scan shift and reset simulations have not run on the routed top, and flat timing's shift runs had not finished.
 - The B0 ECO.
 
 ## Tools
