@@ -148,7 +148,7 @@ First sign-off run
 ------------------
 
 ``signoff run signoff/epd.toml`` on this GDS (patience 2). When this was
-written, drc and routing were still running. The rest:
+written, drc was still running. The rest:
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +179,10 @@ written, drc and routing were still running. The rest:
    * - gatesim
      - every run stops at 0 ns on the slice RTL's assertion in
        ``output_stage.sv`` line 173, before any reset has acted
+   * - routing
+     - 42 nets with wires on M8, above the M7 limit, near the elbow; the
+       global route runs M2 to M8 with M8's capacity taken, and the detailed
+       router still used M8 on these
 
 Each miss has its row in ``signoff/pending``. The spares' supplies are
 fixed in ``flow/epd/spares.tcl`` for the next placement.
@@ -186,8 +190,9 @@ fixed in ``flow/epd/spares.tcl`` for the next placement.
 State at the end of this run
 ----------------------------
 
-Flat timing (``make flat-timing``) on this run's netlist and SPEF, func
-mode (the shift runs had not finished):
+Flat timing (``make flat-timing``) on this run's netlist and SPEF. The
+shift runs read the same hold misses (-118.5 ps at SS, -134.3 ps at FF) and
+meet setup:
 
 .. code-block:: text
 

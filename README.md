@@ -12,7 +12,7 @@ The RTL is frozen at commit `a94c744`. From there on, an RTL change needs a reas
 
 ## Targets
 
-Slice figures come from the passing sign-off run of runs/slice-05 (flow at commit `9c12878`). Top figures come from the top's first whole sign-off run, not finished when this was written (drc and routing still running), or from the flow where the row says so, both of runs/top-03 (flow at commit `ffb12ba` with the route stage of `37a1b87`). Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates.
+Slice figures come from the passing sign-off run of runs/slice-05 (flow at commit `9c12878`). Top figures come from the top's first whole sign-off run, not finished when this was written (drc still running), or from the flow where the row says so, both of runs/top-03 (flow at commit `ffb12ba` with the route stage of `37a1b87`). Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates.
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
@@ -20,9 +20,9 @@ Slice figures come from the passing sign-off run of runs/slice-05 (flow at commi
 | latency without contention | 240 cycles | 172 cycles | | bench `+test=latency` |
 | setup, every mode and corner | no negative slack | +27.9 ps (func SS) | -64.3 ps (func SS), 149 endpoints, 4.07 ns in all | `signoff` slack |
 | hold, every mode and corner | no negative slack | +11.7 ps (shift FF) | -134.0 ps (FF), 240 endpoints, 13.6 ns in all | `signoff` slack |
-| flat timing across the levels | no negative slack | | func: setup -174.1 ps at SS, hold -134.3 ps at FF, flat core_clk skew 569 ps (SS); shift runs not finished | `make flat-timing` on the top's sign-off netlist and SPEF |
+| flat timing across the levels | no negative slack | | setup -174.1 ps (func SS), hold -134.3 ps (FF, both modes), flat core_clk skew 569 ps (SS) | `make flat-timing` on the top's sign-off netlist and SPEF |
 | clock latency, skew (SS) | port skew 5% of the period | 261 ps, 28.0 ps; port skew 16.4 ps | port skew 88.8 ps against 44.4 ps; after routing the west channels' taps run 300 to 555 ps behind the elbow's | `signoff` clocks; top: flow log |
-| DRC, LVS | clean | 0, pass | LVS pass; DRC still running; 0 router violations | `signoff` drc, lvs |
+| DRC, LVS | clean | 0, pass | LVS pass; DRC still running; 0 router violations, 42 nets on M8 | `signoff` drc, lvs, routing |
 | global route overflow | 0 | 0 | 0 | flow logs |
 | static IR drop | 2% slice, 1% top | 0.46% | not measured: the analysis stops on 484 spare cells without supply connections | `signoff` ir |
 | power on the workload (TT) | | 37.4 mW | power check passes; figure in the run's report, not yet written | `signoff` power |
@@ -48,7 +48,8 @@ Open (the top's rows are in `signoff/pending`):
 - 579 pins over the slew limit at SS, most of them hops over the west slices that the router runs up the slices' own margins on M3.
 - The top's spare cells are not on the supplies (grid fails, ir cannot run). The spare script is fixed and takes effect from the next placement.
 - The top's equiv and rtl see the slices' scan inputs rewired after synthesis, and its gatesim stops at 0 ns on a slice assertion that judges before reset.
-- `make handoff` and the top's scan shift and reset simulations have not run on the routed top, and flat timing's shift runs had not finished.
+- 42 nets of the top have wires on M8, above its M7 limit.
+- `make handoff` and the top's scan shift and reset simulations have not run on the routed top.
 - The B0 ECO.
 
 ## Tools
