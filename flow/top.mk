@@ -21,7 +21,7 @@ TOP_STAGE = $(TOP_ENV) $(TOP_SCRIPTS)/stage.sh
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_CORES)
 TOP_LOAD = $(TOP_SCRIPTS)/load.tcl $(TOP_SDC) $(TOP_BUILD)/synth.libs
 
-.PHONY: epd epd-views epd-synth epd-floorplan epd-scan epd-pdn epd-place epd-repair epd-cts epd-route epd-gds epd-picture
+.PHONY: epd epd-views epd-synth epd-floorplan epd-scan epd-pdn epd-place epd-repair epd-cts epd-route epd-reroute epd-gds epd-picture
 
 epd: epd-gds
 
@@ -71,9 +71,14 @@ epd-route: epd-cts
 	@$(TOP_STAGE) route "$(TOP_BUILD)/cts.stamp $(TOP_LOAD) $(TOP_SCRIPTS)/route.tcl" \
 	  $(TOP_OPENROAD) $(TOP_SCRIPTS)/route.tcl
 
+# Route the top again: the long hops on M6 and M7, the clock balanced again
+epd-reroute: epd-route
+	@$(TOP_STAGE) reroute "$(TOP_BUILD)/route.stamp $(TOP_LOAD) $(TOP_SCRIPTS)/reroute.tcl" \
+	  $(TOP_OPENROAD) $(TOP_SCRIPTS)/reroute.tcl
+
 # The slice's GDS goes in whole, with its LEF for the stream's technology
-epd-gds: epd-route
-	@$(TOP_STAGE) gds "$(TOP_BUILD)/route.stamp $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/epd_slice.lef $(TOP_ROOT)/flow/scripts/gds.sh" \
+epd-gds: epd-reroute
+	@$(TOP_STAGE) gds "$(TOP_BUILD)/reroute.stamp $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/epd_slice.lef $(TOP_ROOT)/flow/scripts/gds.sh" \
 	  sh -c 'GDS_BUILD=$(TOP_BUILD) GDS_DESIGN=epd GDS_PREFIX=top \
 	    GDS_EXTRA_LEFS=$(SLICE_VIEWS)/epd_slice.lef GDS_EXTRA_FILES=$(SLICE_BUILD)/final.gds \
 	    $(TOP_ROOT)/flow/scripts/gds.sh'

@@ -4,7 +4,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set core_clock [[$block findBTerm core_clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
 
 # Find the slices, the concave corner and the core's edges
 set slice_boxes {}
@@ -176,14 +175,7 @@ foreach site $sites {
     }
     lappend members $inst
   }
-  # Connect the supplies here, because global_connect skips dont_touch cells
   foreach inst $members {
-    foreach iterm [$inst getITerms] {
-      set type [[$iterm getMTerm] getSigType]
-      if {[dict exists $supplies $type]} {
-        $iterm connect [dict get $supplies $type]
-      }
-    }
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]

@@ -1,0 +1,407 @@
+# Top reroute: the long hops on M6 and M7, the clock balanced again
+#
+# runs/top-03 found the west arm's long nets routed up the slices' own
+# 2.16 um margins on M3 and M5, where placement had estimated them on M6 and
+# M7. Each clock spine hop came out about 130 ps slower than estimated, the
+# west channels were clocked up to 555 ps late, and the data hops over the
+# west slices reached 981 ps of slew. This stage takes the routed database
+# of the route stage, removes every wire and routes the top again:
+#   - the clock trunk (root, hub, spines) and every data net that spans a
+#     west slice are held to M6 and M7 in the global route;
+#   - the delay chains ahead of the taps and the slice buffers are set again
+#     on the global routes;
+#   - slew, setup and hold are repaired as in the route stage;
+#   - the detailed router runs with M8 blocked, which a route limited to M7
+#     still used for 42 nets in runs/top-03;
+#   - the spare cells' supply pins are connected, since global_connect skips
+#     the spares, which are dont_touch.
+# An ECO that rerouted only these nets on the routed database stopped in the
+# detailed router's third pass on a pin without an access point (DRT-1231),
+# after 49 minutes, so the whole top is routed again.
+# The global router gives its clock layer range to every clock-typed net
+# that drives no register clock pin, so the data hops are typed CLOCK for
+# the global routes only.
+
+source [file join [file dirname [info script]] load.tcl]
+read_top_corners route
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(TOP_BUILD)/reports
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set ::clock_tree_built 1
+read_top_constraints
+set_propagated_clock [all_clocks]
+
+# Connect the spares' supply pins
+# The others are the route stage's repair cells, which that stage connected
+# only after it wrote route.odb.
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set connected 0
+set others 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {![dict exists $supplies $type] || [$iterm getNet] ne "NULL"} continue
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect [dict get $supplies $type]
+    $inst setDoNotTouch $held
+    if {[string match spare_* [$inst getName]]} {
+      incr connected
+    } else {
+      incr others
+    }
+  }
+}
+puts "top: reroute, $connected spare supply pins and $others supply pins of other cells connected"
+
+# The trunk: the root, the hub and the spines
+set trunk {}
+foreach net [$block getNets] {
+  if {[regexp {^clknet_(root|hub|west_\d+|south_\d+)$} [$net getName]]} {
+    lappend trunk $net
+  }
+}
+if {[llength $trunk] < 8} {
+  error "found only [llength $trunk] trunk nets"
+}
+
+# The data hops: signal nets in the west arm whose pins span more than a
+# slice's height less a channel
+find_regions
+set arm_right [expr {round(($notch_x + 10) * $dbu)}]
+set hops {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set box [$net getTermBBox]
+  if {[$box xMax] < $arm_right && [$box yMax] - [$box yMin] > 150 * $dbu} {
+    lappend hops $net
+  }
+}
+puts "top: reroute, [llength $trunk] trunk nets, [llength $hops] data hops over the west slices"
+
+# Remove every wire
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+  $net clearGuides
+}
+puts "top: reroute, $removed wires removed"
+
+# Global route, the trunk and the hops on M6 and M7
+# M8 stays the global router's top layer with no capacity, so that M7 stays
+# open over the slices (see route.tcl).
+set hop_names [lmap net $hops {$net getName}]
+foreach net $hops {
+  $net setSigType CLOCK
+}
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M8 -clock M6-M8
+set_global_routing_layer_adjustment M8 1.0
+pin_access
+global_route -congestion_report_file $reports/reroute_congestion.rpt -verbose
+foreach {name nets} [list trunk $trunk hops $hops] {
+  set layers {}
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      dict incr layers [[$guide getLayer] getName]
+    }
+  }
+  puts "top: reroute, $name guides by layer: $layers"
+}
+set flat 0
+foreach net $hops {
+  if {"M7" ni [lmap guide [$net getGuides] {[$guide getLayer] getName}]} {
+    incr flat
+  }
+}
+puts "top: reroute, $flat of [llength $hops] data hops have no guide on M7"
+estimate_parasitics -global_routing
+report_corners "after global route"
+
+# The slice's clock insertion, from its slow view
+set view [open [lindex [split [string trim [exec cat $::env(TOP_BUILD)/synth.libs]] "\n"] end]]
+set text [read $view]
+close $view
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> slice_insertion]} {
+  error "no max_clock_tree_path in the slice's slow view"
+}
+
+# The register clock pins under a net, through buffers
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[tree_sinks $output]
+      }
+    } elseif {[$iterm getSigType] ne "POWER" && [regexp {^(DFF|SDF|ASYNC)} $master]} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+# The balanced points: each region's tap and each slice's buffer
+# A region's arrival is its registers' mean late arrival at the slow corner,
+# and a slice's is its pin's arrival plus its view's insertion.
+set points {}
+dict for {name region} $regions {
+  if {[$block findNet clknet_tap_$name] eq "NULL"} {
+    error "no tap net for region $name"
+  }
+  dict set points clktap_$name [list region $name]
+}
+dict for {number region} $slice_region {
+  dict set points clkslice_$number [list slice $number]
+}
+
+proc point_arrival {point} {
+  lassign [dict get $::points $point] kind name
+  if {$kind eq "slice"} {
+    set pin [get_pins u_slice_$name/core_clk]
+    return [expr {[get_property $pin arrival_max_rise] + $::slice_insertion}]
+  }
+  set total 0.0
+  set count 0
+  foreach name_pin [tree_sinks [[ord::get_db_block] findNet clknet_tap_$name]] {
+    set total [expr {$total + [get_property [get_pins $name_pin] arrival_max_rise]}]
+    incr count
+  }
+  if {!$count} {
+    error "region $name has no registers"
+  }
+  return [expr {$total / $count}]
+}
+
+# The delay buffers ahead of a point, nearest the point first
+proc point_chain {point} {
+  set inst [[ord::get_db_block] findInst $point]
+  set chain {}
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Legalize only the cells that are new or changed since a snapshot
+proc snapshot_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc legalize_changed {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# The delay of one chain buffer, measured on the global routes
+set stage_delays {}
+dict for {point info} $points {
+  foreach buffer [point_chain $point] {
+    set in [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+    set out [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+    lappend stage_delays [expr {$out - $in}]
+  }
+}
+if {![llength $stage_delays]} {
+  error "no delay buffers found ahead of the taps and slice buffers"
+}
+set stage_delay [expr {[tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays]}]
+puts [format "top: reroute, %d delay buffers, %.1f ps each at the slow corner" [llength $stage_delays] $stage_delay]
+
+# The earliest common arrival the chains can reach
+set target 0.0
+dict for {point info} $points {
+  set arrival [point_arrival $point]
+  set length [llength [point_chain $point]]
+  set target [expr {max($target, $arrival - $length * $stage_delay)}]
+}
+puts [format "top: reroute, balancing to %.1f ps" $target]
+
+# Lengthen or shorten each chain toward the target, in two rounds
+set chain_index 0
+set added 0
+set taken 0
+foreach round {1 2} {
+  set masters [snapshot_masters]
+  global_route -start_incremental
+  dict for {point info} $points {
+    set arrival [point_arrival $point]
+    set chain [point_chain $point]
+    set length [llength $chain]
+    set wanted [expr {max(0, $length + int(round(($target - $arrival) / $stage_delay)))}]
+    puts [format "top: reroute, round %d, %-18s at %.1f ps, chain of %d, now %d" $round $point $arrival $length $wanted]
+    set inst [$block findInst $point]
+    set iterm [$inst findITerm A]
+    if {$wanted < $length} {
+      # Take out the buffers nearest the point
+      set dropped [lrange $chain 0 [expr {$length - $wanted - 1}]]
+      set source [[[lindex $dropped end] findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $source
+      foreach buffer $dropped {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr taken
+      }
+    } elseif {$wanted > $length} {
+      # Add buffers at the point
+      set source [$iterm getNet]
+      lassign [$inst getLocation] x y
+      $iterm disconnect
+      for {set k $length} {$k < $wanted} {incr k} {
+        incr chain_index
+        set net [odb::dbNet_create $block clknet_delay_rr_$chain_index]
+        set buffer [odb::dbInst_create $block $delay_master clkdelay_rr_$chain_index]
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+        set source $net
+      }
+      $iterm connect $source
+    }
+  }
+  legalize_changed $masters
+  global_route -end_incremental -congestion_report_file $reports/reroute_congestion_balance$round.rpt
+  # A whole placement estimate clears the resizer's record of the nets
+  # edited here; without it, repair_design stops (EST-0104).
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+puts "top: reroute, $added delay buffers added, $taken taken out"
+dict for {point info} $points {
+  puts [format "top: reroute, %-18s at %.1f ps after balancing (slow, late, global routes)" $point [point_arrival $point]]
+}
+report_corners "after balancing"
+
+# Repair slew and setup on the global routes, hold on placement parasitics
+# as in the route stage, whose hold repair on the global routes stalled
+set masters [snapshot_masters]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_pin_swap -setup_margin 10
+global_route -start_incremental
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+report_corners "after hold repair on placement parasitics"
+legalize_changed $masters
+global_route -end_incremental -congestion_report_file $reports/reroute_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners "after repair on the global routes"
+puts "top: after repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violators"
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout capacitance slew} -format full_clock_expanded -digits 1 > $reports/reroute_global_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/reroute_global_hold.txt
+
+# The hops stay typed CLOCK through the incremental routes above, so that a
+# hop that the repair changes keeps to M6 and M7.
+foreach name $hop_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    $net setSigType SIGNAL
+  }
+}
+
+# Detailed route within M7, with M8 blocked
+set die [$block getDieArea]
+set m8_block [odb::dbObstruction_create $block [$tech findLayer M8] \
+  [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+  -output_drc $reports/reroute_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+odb::dbObstruction_destroy $m8_block
+puts "top: reroute, detailed route done"
+check_antennas -report_file $reports/reroute_antennas.txt
+if {![design_is_routed]} {
+  error "the top has unrouted nets"
+}
+
+# No wire may lie on M8
+set decoder [odb::dbWireDecoder]
+set high 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "M8"} {
+      incr high
+      break
+    }
+  }
+}
+puts "top: reroute, $high nets with wires on M8"
+if {$high} {
+  error "$high nets have wires on M8"
+}
+report_wire_length -net [lmap net $trunk {$net getName}] -detailed_route -verbose > $reports/reroute_trunk.txt
+write_top reroute
+
+# Fill every row (see route.tcl)
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+puts "top: rows filled"
+write_top final
+write_def $::env(TOP_BUILD)/final.def
+puts "top: wrote final.def"
+
+# Report on the extracted routes
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(TOP_BUILD)/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(TOP_BUILD)/final.spef
+}
+report_corners "after detailed route, extracted"
+dict for {point info} $points {
+  puts [format "top: reroute, %-18s at %.1f ps extracted (slow, late)" $point [point_arrival $point]]
+}
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout capacitance slew} -format full_clock_expanded -digits 1 > $reports/reroute_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/reroute_hold.txt
+report_clock_skew -digits 1 > $reports/reroute_skew.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/reroute_electrical.txt
+puts "top: extracted, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violators"
