@@ -100,3 +100,13 @@ this file.
      - 0 (router)
      - not measured
      - top-03-routed.rst
+   * - top-04
+     - epd
+     - GDS after the reroute stage (flow's extraction)
+     - -95.0
+     - -9,823
+     - -108.7 (FF)
+     - 0
+     - 0 (router); 104 nets on M8
+     - not measured
+     - top-04-reroute.rst

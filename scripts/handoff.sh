@@ -37,6 +37,9 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells \$physical $out/$level/$level.v
+if {"$level" eq "epd"} {
+  write_abstract_lef $out/epd/epd.lef
+}
 TCL
   openroad -no_init -no_splash -exit "$out/$level/write.tcl" > "$out/$level/write.log" 2>&1
   rm "$out/$level/write.tcl" "$out/$level/write.log"
@@ -64,5 +67,6 @@ copy flow/sdc/epd_func.sdc "$out/epd/epd_func.sdc"
 copy flow/sdc/epd_shift.sdc "$out/epd/epd_shift.sdc"
 
 # List what was written
-(cd "$out" && find . -type f | sort | xargs sha256sum) > "$out/MANIFEST"
+(cd "$out" && find . -type f ! -name "MANIFEST*" | sort | xargs sha256sum) > "$out/MANIFEST.tmp"
+mv "$out/MANIFEST.tmp" "$out/MANIFEST"
 echo "handoff: $(wc -l < "$out/MANIFEST") files in $out, listed in MANIFEST"

@@ -11,7 +11,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-STAGES = ["final", "route", "cts", "repair"]
+STAGES = ["final", "reroute", "route", "cts", "repair"]
 FLOP_CELLS = re.compile(r"^(SDFH|SDFL|DFFHQN|DFFLQN)")
 SHIFT_PERIOD = 10.0
 
