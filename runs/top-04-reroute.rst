@@ -144,10 +144,77 @@ wires drawn before the global route, or the partial global route that held
 them), and then to set the chains on the extracted routes as a scripted ECO
 that routes from the guides, which avoids DRT-1231.
 
-Sign-off and checks
--------------------
+Sign-off
+--------
 
-See the sign-off section added below when the run has finished.
+``signoff run signoff/epd.toml -j 10 --record`` on this GDS (patience 2).
+When this was written, drc was still running. The rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - checks
+     - result
+   * - lock, design, size, structure, bench, coverage, placement, crossings,
+       mutants, lvs, power, macros, parasitics, corners, constrained,
+       exceptions, sdc
+     - pass
+   * - grid
+     - passes; it failed only on the pending row for the spares' supply
+       pins, which this stage connected, and the row is removed
+   * - slack
+     - setup -56.5 ps at func SS (``scan_in[5]`` into its retiming flop,
+       119 endpoints, 2.98 ns in all; top-03: -64.3 ps, 149); hold
+       -60.8 ps at SS, -89.8 ps at TT, -108.7 ps at FF in both modes
+       (broadcast stages from one west channel to the next, 142 endpoints
+       at FF; top-03: -134.0 ps, 240); the output hold miss on
+       ``scan_out[44]`` is gone
+   * - clocks
+     - port skew 48.3 ps at SS (56 of 336 port registers), 46.5 ps at TT,
+       45.5 ps at FF (3) against 44.4 ps (top-03: 88.8 ps, all 336)
+   * - electrical
+     - 502 pins over the 320 ps slew limit at SS, worst 938 ps at
+       ``wire2361/A`` (top-03: 579, 981 ps)
+   * - ir
+     - runs now that the spares are on the supplies, and fails: 24.7% on
+       VDD (173 mV at ``clkslice_1``, 507.9 218.4) and 23.6% on VSS (165 mV
+       at 110.9 467.1) against 1%. 3,899 instances lie below 1% on VDD,
+       among them the whole row at y = 218.43 just above the south slices,
+       and 272 on VSS. The cause is not yet found.
+   * - routing
+     - 104 nets with wires on M8 (top-03: 42)
+   * - equiv, rtl, gatesim
+     - unchanged from top-03
+
+Flat timing (``make flat-timing``) on this run's netlist and SPEF:
+
+.. code-block:: text
+
+   flat_timing: func SS setup wns -101.3 ps tns -11352.6 ps failing 247 worst scan_in[5] -> scan_in_retime_5/D
+   flat_timing: func SS hold wns -61.5 ps tns -1297.0 ps failing 48
+   flat_timing: func SS clock core_clk latency 655.22 ps ... to 1084.25 ps at u_slice_6/u_projection.latent_q[2][86]$_DFFE_PP_/CLK, skew 429.03 ps
+   flat_timing: func SS clock_slew core_clk worst 615.78 ps at clkspine_west_2/A, 61663 pins, no clock-path limit in the SDC
+   flat_timing: func FF setup wns 91.5 ps tns 0.0 ps failing 0
+   flat_timing: func FF hold wns -109.0 ps tns -7772.6 ps failing 189
+   flat_timing: shift SS setup wns 303.5 ps, hold wns -61.5 ps; shift FF setup wns 361.8 ps, hold wns -109.0 ps
+
+The flat skew fell from 569 to 429 ps; the worst clock slew is still at the
+input of the second west spine buffer, behind the hop on M5.
+
+Other runs on this database:
+
+.. code-block:: text
+
+   scan_shift: PASS 45 chains of epd return 256 bits each after exactly their length, no X (83 s)
+   reset_x: PASS every control output of epd known after release, 160 samples (121 s)
+   check_vt: ok: SLVT share 10.1%, at most 35%
+   check_spares: FAIL: spares take 83.4 um2 of 4423 um2 of logic cells, 1.89%, not 2 to 3%
+   check_spares: ok: every core point within 28.9 um of a spare cluster, worst at (2.2, 226.0)
+   check_outline: ok: all 26 channels at most 12 um wide
+   handoff: 15 files in build/handoff, listed in MANIFEST
+
+The spares fell below 2% because the repairs of the route and reroute
+stages added cells; the clusters need to grow at the next placement.
 
 .. image:: ../doc/pictures/epd_reroute.png
    :width: 200
