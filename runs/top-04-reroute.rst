@@ -180,7 +180,12 @@ When this was written, drc was still running. The rest:
        VDD (173 mV at ``clkslice_1``, 507.9 218.4) and 23.6% on VSS (165 mV
        at 110.9 467.1) against 1%. 3,899 instances lie below 1% on VDD,
        among them the whole row at y = 218.43 just above the south slices,
-       and 272 on VSS. The cause is not yet found.
+       and 272 on VSS. All but 3 of these lie in four rows 1.08 um from a
+       slice's edge (y = 218.43, 240.03 and 694.17 on VDD, 467.1 on VSS),
+       which is the halo of the slices' power grid in ``flow/epd/pdn.tcl``;
+       those rows' rails likely lack their vias to the straps (not yet
+       checked in the layout). Cells need to keep out of those rows at the
+       next placement.
    * - routing
      - 104 nets with wires on M8 (top-03: 42)
    * - equiv, rtl, gatesim

@@ -45,7 +45,7 @@ Closed: the specification (doc/specification.rst, doc/interface.rst, doc/slice_s
 Open (the top's rows are in `signoff/pending`):
 
 - The top's clock trunk: after the reroute, the spine from the first west channel to the second still runs on M5, and even on M7 a 290 um spine takes over 200 ps, so the west channels are clocked 200 to 300 ps after the elbow. Sign-off reads setup -56.5 ps (scan and hyper inputs), hold -108.7 ps (broadcast stages between channels) and 48.3 ps of port skew. Next: a wider rule and fixed wires on M7 for the trunk, then the chains set on the extracted routes by a scripted ECO (runs/top-04).
-- IR drop at the top: 24.7% on VDD and 23.6% on VSS in rows at the slices' edges (first measured in this run, now that the spares are on the supplies); cause not yet found.
+- IR drop at the top: 24.7% on VDD and 23.6% on VSS (first measured in this run, now that the spares are on the supplies). All but 3 of the low points lie in four rows 1.08 um from a slice's edge, the halo of the slices' power grid, whose rails likely lack their vias; cells need to keep out of those rows at the next placement.
 - 502 pins over the slew limit at SS, hops over the west slices of which 119 kept no route on M7.
 - 104 nets of the top have wires on M8, above its M7 limit, although the detailed router ran with M2-M7 and an M8 blockage.
 - The top's spare cells fell to 1.89% of its logic cell area after repair (`check_spares` fails); the clusters need to grow at the next placement.
