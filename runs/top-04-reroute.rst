@@ -147,8 +147,11 @@ that routes from the guides, which avoids DRT-1231.
 Sign-off
 --------
 
-``signoff run signoff/epd.toml -j 10 --record`` on this GDS (patience 2).
-When this was written, drc was still running. The rest:
+``signoff run signoff/epd.toml -j 10 --record`` on this GDS (patience 2)
+ended in ``SIGNOFF FAIL epd (not signed off): 19 passed; failed: grid, drc;
+open: gatesim, equiv, rtl, routing, ir, slack, clocks, electrical`` after
+3,208 s, with its figures in ``runs/signoff.csv`` (power 318.6 mW, the eight
+slices at 37.4 mW each):
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +191,10 @@ When this was written, drc was still running. The rest:
        next placement.
    * - routing
      - 104 nets with wires on M8 (top-03: 42)
+   * - drc
+     - 1 marker, ``M8.S.5`` at (2.59, 681.52), on those M8 wires, in the
+       1,300 of the die's 6,498 windows that the deck ran on; 156,956
+       markers in 24 rules that stock blocks break too are not judged
    * - equiv, rtl, gatesim
      - unchanged from top-03
 

@@ -12,7 +12,7 @@ The RTL is frozen at commit `a94c744`. From there on, an RTL change needs a reas
 
 ## Targets
 
-Slice figures come from the passing sign-off run of runs/slice-05 (flow at commit `9c12878`). Top figures come from the top's second whole sign-off run, on the rerouted top of runs/top-04 (flow at commit `3321c9e`), not finished when this was written (drc still running), or from the flow or the project's scripts where the row says so. Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates.
+Slice figures come from the passing sign-off run of runs/slice-05 (flow at commit `9c12878`). Top figures come from the top's second whole sign-off run (SIGNOFF FAIL), on the rerouted top of runs/top-04 (flow at commit `3321c9e`), or from the flow or the project's scripts where the row says so. Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates.
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
@@ -22,10 +22,10 @@ Slice figures come from the passing sign-off run of runs/slice-05 (flow at commi
 | hold, every mode and corner | no negative slack | +11.7 ps (shift FF) | -108.7 ps (FF, both modes), 142 endpoints, 6.09 ns in all | `signoff` slack |
 | flat timing across the levels | no negative slack | | setup -101.3 ps (func SS), hold -109.0 ps (FF, both modes), flat core_clk skew 429 ps (SS) | `make flat-timing` on the top's sign-off netlist and SPEF |
 | clock latency, skew (SS) | port skew 5% of the period | 261 ps, 28.0 ps; port skew 16.4 ps | port skew 48.3 ps against 44.4 ps; the regions' mean arrivals run from 750 to 1,064 ps (flow's extraction) | `signoff` clocks; top: flow log |
-| DRC, LVS | clean | 0, pass | LVS pass; DRC still running; 0 router violations, 104 nets on M8 | `signoff` drc, lvs, routing |
+| DRC, LVS | clean | 0, pass | LVS pass; DRC 1 marker (M8.S.5, on the M8 wires) in the 1,300 of 6,498 windows the deck ran on; 0 router violations, 104 nets on M8 | `signoff` drc, lvs, routing |
 | global route overflow | 0 | 0 | 0 | flow logs |
 | static IR drop | 2% slice, 1% top | 0.46% | 24.7% on VDD, 23.6% on VSS, in rows at the slices' edges | `signoff` ir |
-| power on the workload (TT) | | 37.4 mW | power check passes; figure in the run's report, not yet written | `signoff` power |
+| power on the workload (TT) | | 37.4 mW | 318.6 mW, the eight slices counted at 37.4 mW each | `signoff` power |
 | cells | planned 28,000 a slice, 14,000 top | 47,918 synthesized, 57,643 placed | 15,622 synthesized, 26,407 logic cells routed | `signoff` size; top: `scripts/check_vt.tcl` |
 | SLVT share | at most 35% | 13.1% | 10.1% routed | `scripts/check_vt.tcl` |
 | slice core at 53% starting utilization | rectangular | 105.19 x 210.87 um, 53.0% | | `scripts/check_outline.tcl` |
@@ -50,7 +50,7 @@ Open (the top's rows are in `signoff/pending`):
 - 104 nets of the top have wires on M8, above its M7 limit, although the detailed router ran with M2-M7 and an M8 blockage.
 - The top's spare cells fell to 1.89% of its logic cell area after repair (`check_spares` fails); the clusters need to grow at the next placement.
 - The top's equiv and rtl see the slices' scan inputs rewired after synthesis, and its gatesim stops at 0 ns on a slice assertion that judges before reset. The guard changes the slice's synthesized netlist (a trial synthesis), so it waits for a rebuild of both levels.
-- The top's drc had not finished when this was written.
+- The top's drc finds 1 M8 spacing marker on those M8 wires, in the 1,300 of 6,498 windows that its deck ran on.
 - The hand-off has the top's GDS, abstract LEF, netlist, SPEF and SDC, but no Liberty view of the top.
 - The B0 ECO.
 
