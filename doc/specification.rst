@@ -450,7 +450,12 @@ tap with a local tree, and each slice's clock pin hangs on its region's
 trunk net through a buffer of its own. Delay chains bring each region's
 registers, and each slice's registers through the slice's clock tree path
 (231 ps at SS), to the latest region, about 780 ps at SS
-(runs/top-03-routed.rst). SRAM clock pins hang on the register tree rather
+(runs/top-03-routed.rst). The trunk's hops between channels cross a slice,
+where only M7 is open to the top, so the top is routed a second time with
+the trunk and the west arm's data hops held to M6 and M7 and the chains set
+again (runs/top-04-reroute.rst). One hop still went to M5 there, and the
+extracted regions span 750 to 1,064 ps; the trunk is not yet balanced.
+SRAM clock pins hang on the register tree rather
 than on a separate macro tree. The ``apb_pclk`` tree stays in the elbow.
 
 Because the port delays count from the registers' mean arrival, the
