@@ -18,6 +18,7 @@ include flow/top.mk
 include flow/sims.mk
 -include flow/checks.mk
 -include flow/flat.mk
+include flow/b0.mk
 
 # Run what CI runs
 ci: model cases function mutants flow-ci early-top
@@ -49,21 +50,24 @@ early-top: flow-ci
 	$(MAKE) epd-synth SLICE_BUILD=$(abspath $(CI_SLICE)) TOP_BUILD=$(abspath $(CI_TOP)) TOP_CORES=$(NUM_CORES)
 	$(SIGNOFF) run signoff/epd.toml --early $(CI_TOP)/synth.v -D slice_views=$(CI_SLICE)/views -j $(NUM_CORES) --out $(CHECKS)/epd.early
 
-# Sign off both levels from their GDS, then run the project's own checks
-# The top's levels check reads the slice's run under build/signoff, so the
-# slice comes first. Every step runs, and the target fails if any did.
-signoff: gds epd
-	@status=0; \
-	$(SIGNOFF) run signoff/epd_slice.toml -j $(NUM_CORES) || status=1; \
-	$(SIGNOFF) run signoff/epd.toml -j $(NUM_CORES) -D slice_views=$(SLICE_VIEWS) || status=1; \
-	$(MAKE) flat-timing checks-slice checks-top scan-shift reset-x || status=1; \
-	exit $$status
+# Sign off A0 and B0 at both levels, then run the project's own checks
+# scripts/signoff_all.sh builds the A0 slice first, then runs the top's flow,
+# the A0 slice's sign-off and the B0 slice beside each other, then both tops'
+# sign-offs, then flat timing, the XORs and the checks. Every step runs, and
+# the target fails if any did. SIGNOFF_FLAGS=--release gives each sign-off
+# run the release bars.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 7
+
+signoff:
+	MAKE="$(MAKE)" bash scripts/signoff_all.sh
 
 signoff-slice: gds
-	$(SIGNOFF) run signoff/epd_slice.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/epd_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: epd
-	$(SIGNOFF) run signoff/epd.toml -j $(NUM_CORES) -D slice_views=$(SLICE_VIEWS)
+	$(SIGNOFF) run signoff/epd.toml -j $(TOP_SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEWS) $(SIGNOFF_FLAGS)
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 handoff: gds epd

@@ -114,11 +114,11 @@ b0-top-xor: b0-top-gds
 	$(B0_XOR) $(B0_TOP_A0)/final.gds $(B0_TOP_BUILD)/final.gds
 
 # Sign-off of both B0 levels, the XORs and flat timing
-b0-signoff-slice: b0-gds b0-synth
-	$(SIGNOFF) run signoff/epd_slice_b0.toml -j $(B0_THREADS) $(B0_SIGNOFF_VARS) --out $(B0_SLICE_SIGNOFF)
+b0-signoff-slice: b0-gds b0-views b0-synth
+	$(SIGNOFF) run signoff/epd_slice_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(B0_SIGNOFF_VARS) --out $(B0_SLICE_SIGNOFF)
 
 b0-signoff-top: b0-top-gds
-	$(SIGNOFF) run signoff/epd_b0.toml -j $(B0_THREADS) $(B0_SIGNOFF_VARS) --out $(B0_TOP_SIGNOFF)
+	$(SIGNOFF) run signoff/epd_b0.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(B0_SIGNOFF_VARS) --out $(B0_TOP_SIGNOFF)
 
 b0-flat-timing:
 	FLAT_SLICE_OUT=$(B0_SLICE_SIGNOFF) FLAT_TOP_OUT=$(B0_TOP_SIGNOFF) FLAT_LIBS=$(B0_BUILD)/synth.libs \

@@ -49,9 +49,9 @@ sdc = ["flow/sdc/epd_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]"]
 stage = "layout"
-reason = "scan flops, chains and the retiming flops at the scan ports are inserted after synthesis"
+reason = "scan flops are swapped in after synthesis, and stitching puts the top's own chains between the retiming registers of their ports"
 
 # Crossings
 [[crossing]]

@@ -1,4 +1,4 @@
-# Slice timing on extracted routes, setup at SS and hold at FF
+# Slice timing on extracted routes
 
 set database $::env(B0_TIMING_DB)
 set spef $::env(B0_TIMING_SPEF)

@@ -186,12 +186,14 @@ dict for {point info} $points {
 # is estimated from placement. Cells that the repair leaves alone keep their
 # places: only new or resized cells are legalized below.
 # Hold comes last: setup repair, run after it on a trial, undid 26 ps of it.
+# Setup keeps 15 ps, and hold repair may not take it: in runs/top-05, with
+# 5 ps, sign-off read the elbow's scan inputs 10 ps worse than this stage did.
 repair_design -slew_margin 10 -cap_margin 10
 report_corners "after slew repair"
-repair_timing -setup -skip_pin_swap -setup_margin 5
+repair_timing -setup -skip_pin_swap -setup_margin 15
 report_corners "after setup repair"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+repair_timing -hold -hold_margin 20 -setup_margin 15 -max_buffer_percent 20
 report_corners "after hold repair"
 
 # Legalize the new and resized cells only

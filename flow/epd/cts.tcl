@@ -283,9 +283,11 @@ report_corners "after setup repair"
 # The input ports need about 90 ps of hold each at FF, because their delays
 # count from the registers' mean arrival, and the 5% derates on the 780 ps
 # tree do not cancel there. The HB delay cells, which the platform keeps out,
-# give that in three cells in place of eight buffers.
+# give that in three cells in place of eight buffers. Hold repair keeps
+# 15 ps of setup: in runs/top-05, the delay cells that a 20 ps hold margin
+# put on the elbow's scan inputs cost them 9.9 ps of setup at SS.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+repair_timing -hold -hold_margin 20 -setup_margin 15 -max_buffer_percent 40
 report_corners "after hold repair"
 
 # Legalize

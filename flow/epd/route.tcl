@@ -35,7 +35,7 @@ repair_timing -setup -skip_pin_swap -setup_margin 10
 global_route -start_incremental
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+repair_timing -hold -hold_margin 20 -setup_margin 15 -max_buffer_percent 40
 report_corners "after hold repair on placement parasitics"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
