@@ -322,3 +322,71 @@ T11 are the faults that could be shown with a concrete case.
      - moderate
      - The rail check judges every rail of the remaining rows.
      - ``scripts/check_rails.tcl``
+
+B0 respin logic
+---------------
+
+The rewritten B0 section of the specification (the exponent floor built on
+the inverted table address, and the rounding change through a spare
+tie-low) was checked against the requirements and that section only. The
+floor network was evaluated on all 256 addresses and the rounding on means
+half an LSB on either side of an integer, both signs, with no fault. Rows B1
+to B6 are the remaining findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The A0 constraints keep the table-address to exponent paths 120 ps
+       below the period, and B0 is timed with the same constraints. A path
+       at zero slack against that bound fails it in B0 even though it meets
+       the period.
+     - moderate
+     - None needed while B0 meets the bound. The B0 slice is timed with the
+       A0 constraints, so any such path shows as a setup miss.
+     - ``signoff`` slack on ``epd_slice_b0``, ``flow/b0/timing.tcl``
+   * - B2
+     - The OAI22 has four inputs for three signals. With the AND of bits 7
+       and 6 on one input pair and the two OR terms on the other, every
+       address is right. Other assignments give wrong exponents from
+       address 5 on.
+     - moderate
+     - The specification names the pins: the NOR2 output on A1 and A2, the
+       two OR terms on B1 and B2.
+     - equivalence of the B0 netlist to the changed RTL (``signoff`` equiv)
+   * - B3
+     - The network assumes that each table-address flop holds the true
+       address, so that QN is its inverse. An inverter ahead of a D pin
+       would flip one term.
+     - minor
+     - None in the plan. The ECO reads the polarity from the netlist it
+       edits.
+     - ``signoff`` equiv on ``epd_slice_b0``
+   * - B4
+     - The clusters beside the exponent registers hold exactly the cells of
+       both ports, so an uneven split between the ports leaves one port a
+       NAND2 short of its nearest cluster.
+     - minor
+     - The ECO takes the nearest free spare of each type, from any cluster,
+       and prints the cells that it used.
+     - ``make b0-eco`` log, ``signoff`` goals on ``epd_slice_b0``
+   * - B5
+     - A ``round_half`` net with loads other than the 16 requantizers and
+       the scan input would see those loads tied low as well.
+     - minor
+     - The ECO moves only the functional loads and keeps the scan load. The
+       B0 bench runs the half-LSB cases of both signs.
+     - B0 bench cases ``b0_*``, ``signoff`` equiv
+   * - B6
+     - "Round half up" gives 0 for -0.5. A convention of rounding away from
+       zero would give -1.
+     - minor
+     - The requirements' wording is kept (toward plus infinity), and the
+       reference model and its cases use it.
+     - ``tests/cases/b0_*``

@@ -896,21 +896,28 @@ resized, and the layers below M1 stay equal to A0.
      - 14 (7 a port)
    * - mean rounding
      - ``round_half`` is 1 for the mean pass as well
-     - 1 or 2
+     - 1 (a tie-low)
 
 For ``a`` of 128 or more the shift is 8 or more, and ``E`` is 1. On these
 addresses, clearing bit 0 of ``E`` gives 0. The compare ``a > 192`` is
-``a[7] & a[6] & (a[5:0] != 0)``. From the spare mix it takes three OR2 on the
-low bits, an OR2 and an AND2, and an OAI22 whose output is combined with
-``E[0]`` by an AND2. That is seven cells a port, from the registered table
-address to the exponent register, and the clusters beside the exponent
-registers hold at least eight OR2, four AND2 and two OAI22 for the two
-ports.
+``a[7] & a[6] & (a[5:0] != 0)``. The table-address registers are scan flops
+with only an inverted output (QN), so the ECO works on the inverted address.
+A NAND2 of two QN pins is the OR of two address bits, which takes three NAND2
+for bits 0 to 5 and an OR2 to join the first two. A NOR2 of the QN pins of
+bits 7 and 6 is their AND. An OAI22 with that AND on A1 and A2 and the two
+OR terms on B1 and B2 gives ``a <= 192``, and an AND2
+of that with the table's ``E[0]`` drives the exponent register. That is seven
+cells a port (three NAND2, one OR2, one NOR2, one OAI22 and one AND2), from
+the table-address registers to the exponent register, and the clusters
+beside the exponent registers hold at least six NAND2, two each of OR2, NOR2,
+OAI22 and AND2 for the two ports.
 
-For the mean rounding, the ``round_half`` net, which reaches all 16
-requantizers, is taken from its A0 driver and driven by a spare tie-high
-cell, or by an OR2 of the A0 control and the mean-pass select. A check on the A0 netlist must show that net as live and
-reaching all 16 requantizers.
+For the mean rounding, the ``round_half`` register drives the 16 requantizers
+from its QN pin, with 0 on that net asking for a round half up. The ECO moves
+the net's functional loads to the tie-low output of the nearest spare
+cluster, so that every pass rounds half up, and leaves the register on its
+scan path, whose input is then the only load left on QN. A check on the A0
+netlist must show the net as live and reaching all 16 requantizers.
 
 The detour through a spare cluster adds about 100 ps at SS. A0 therefore
 keeps at least 120 ps of setup slack at SS on the paths into the exponent
