@@ -89,21 +89,6 @@ foreach net $hops {
   $net setSigType CLOCK
 }
 set_global_routing_layer_adjustment M2-M7 0.25
-# Over the west slices the hops keep to 40% of M7's tracks. In runs/top-05
-# they packed into bands of adjacent tracks over u_slice_0, where the
-# coupling put up to 65 fF on a 219 um hop against 23 to 38 fF for a hop
-# with free tracks beside it, and 79 hop ends missed the slew limit. Up to
-# 382 hops cross one west slice, under the 40% of its about 1,700 tracks.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box xMax] >= $arm_right} continue
-  set_global_routing_region_adjustment \
-    [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] \
-    -layer M7 -adjustment 0.6
-  puts "top: reroute, M7 over [$inst getName] at 40% of its tracks"
-}
 set_routing_layers -signal M2-M7 -clock M6-M7
 pin_access
 global_route -congestion_report_file $reports/reroute_congestion.rpt -verbose
