@@ -494,16 +494,31 @@ slice output to stage, hold FF    clock to output at least 189.6 ps      at leas
 ================================  =====================================  ================
 
 The hold checks bind, so a slice's clock pin must run 65 to 175 ps ahead of
-its stage registers at FF. Balancing the slice's registers to the region
-puts the pin ahead by the slice's own insertion (147 ps at FF, 231 ps at
-SS), inside the window. In terms of register arrivals the window is
--28 ps to +82 ps (the slice's registers earlier or later than the stage
-registers), about 110 ps wide. A stage-to-stage path between two regions
-has a hop of at least 100 ps at FF, which leaves it a similar margin.
-The budget for the spread of ``core_clk`` arrival over all registers of
-both levels, as flat timing measures it at each corner, is therefore
-100 ps. Within it, the registers at the top's ports must stay within 5% of
-the period (44.4 ps) of their mean, which sign-off checks at each corner.
+its stage registers at FF. At SS the table gives only setup bounds, which
+are far wider. Balancing the slice's registers to the region puts the pin
+ahead by the slice's own insertion, inside the window. Adding that
+insertion turns the window into one on register arrivals, which is the
+budget. For each slice and corner, the mean late arrival of the slice's
+registers minus that of its stage registers must lie within these bounds:
+
+======  ===============  ===============  ==========================
+corner  bound on ``D``   slice insertion  slice minus stage registers
+======  ===============  ===============  ==========================
+SS      -480 to +395 ps  231 ps           -249 to +626 ps
+FF      -175 to -65 ps   147 ps           -28 to +82 ps
+======  ===============  ===============  ==========================
+
+Flat timing checks this budget for every slice. It takes as stage registers
+the top's registers whose output reaches a slice input, or whose D input is
+reached from a slice output, through buffers and inverters only. A
+stage-to-stage path between two regions has a hop of at least 100 ps at FF,
+which leaves it a margin similar to the FF window. Flat timing reports the
+difference between neighbouring regions' stage registers and the spread of
+``core_clk`` arrival over all registers of both levels, and judges neither.
+That spread is set by registers that exchange no data with each other (the
+elbow's parameter-gather registers and the slices' registers). The
+registers at the top's ports must stay within 5% of the period (44.4 ps) of
+their mean, which sign-off checks at each corner.
 
 Because the port delays count from the registers' mean arrival, the
 derates on the insertion delay do not cancel on a port path. Each top port

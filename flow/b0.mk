@@ -23,8 +23,9 @@ B0_STAGE = SLICE_BUILD=$(B0_BUILD) $(B0_ROOT)/flow/scripts/stage.sh
 B0_TOP_STAGE = TOP_BUILD=$(B0_TOP_BUILD) $(B0_ROOT)/flow/epd/stage.sh
 B0_ENV = B0_A0=$(B0_A0) B0_BUILD=$(B0_BUILD) B0_THREADS=$(B0_THREADS) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLICE_LIBS=$(B0_BUILD)/synth.libs SLICE_SDC=$(B0_SDC)
-B0_SIGNOFF_VARS = -D a0_build=$(B0_A0) -D b0_build=$(B0_BUILD) -D b0_rtl=$(B0_RTL) \
-  -D a0_top=$(B0_TOP_A0) -D b0_top=$(B0_TOP_BUILD) -D b0_slice_signoff=$(B0_SLICE_SIGNOFF)
+B0_SLICE_SIGNOFF_VARS = -D a0_build=$(B0_A0) -D b0_build=$(B0_BUILD) -D b0_rtl=$(B0_RTL)
+B0_TOP_SIGNOFF_VARS = -D a0_top=$(B0_TOP_A0) -D b0_top=$(B0_TOP_BUILD) -D b0_build=$(B0_BUILD) \
+  -D b0_rtl=$(B0_RTL) -D b0_slice_signoff=$(B0_SLICE_SIGNOFF)
 
 .PHONY: b0 b0-rtl b0-synth b0-eco b0-timing b0-timing-a0 b0-gds b0-views b0-xor b0-checks-bad \
   b0-top-gds b0-top-xor b0-signoff-slice b0-signoff-top b0-flat-timing b0-signoff
@@ -115,10 +116,10 @@ b0-top-xor: b0-top-gds
 
 # Sign-off of both B0 levels, the XORs and flat timing
 b0-signoff-slice: b0-gds b0-views b0-synth
-	$(SIGNOFF) run signoff/epd_slice_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(B0_SIGNOFF_VARS) --out $(B0_SLICE_SIGNOFF)
+	$(SIGNOFF) run signoff/epd_slice_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(B0_SLICE_SIGNOFF_VARS) --out $(B0_SLICE_SIGNOFF)
 
 b0-signoff-top: b0-top-gds
-	$(SIGNOFF) run signoff/epd_b0.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(B0_SIGNOFF_VARS) --out $(B0_TOP_SIGNOFF)
+	$(SIGNOFF) run signoff/epd_b0.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(B0_TOP_SIGNOFF_VARS) --out $(B0_TOP_SIGNOFF)
 
 b0-flat-timing:
 	FLAT_SLICE_OUT=$(B0_SLICE_SIGNOFF) FLAT_TOP_OUT=$(B0_TOP_SIGNOFF) FLAT_LIBS=$(B0_BUILD)/synth.libs \

@@ -8,6 +8,11 @@ set failures {}
 set started [clock seconds]
 file mkdir $reports
 
+# Slice to stage window, ps
+# Mean slice register arrival minus mean stage register arrival, as the
+# specification derives it from the slice views at each corner.
+set skew_window {SS {-249 626} FF {-28 82}}
+
 proc say {text} {
   puts "flat_timing: $::mode $::corner $text"
 }
@@ -94,6 +99,54 @@ proc note_slew_limit {command operation} {
       dict set ::clock_slew_limits $clock $limit
     }
   }
+}
+
+# Follow a net through top buffers and inverters to the top registers on it
+# Back gives the registers that drive the net, forward those it drives, each
+# with the library pin reached. Slice cells end the walk.
+proc top_registers_on {net direction} {
+  set found [dict create]
+  set queue [list $net]
+  set seen [dict create $net 1]
+  set side [expr {$direction eq "back" ? "input" : "output"}]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set net [lindex $queue $index]
+    set ends [expr {$direction eq "back" ? [sta::net_driver_pins $net] : [sta::net_load_pins $net]}]
+    foreach pin $ends {
+      set cell [$pin instance]
+      set name [get_full_name $cell]
+      if {[string match u_slice_*/* $name]} continue
+      if {[dict exists $::top_registers $name]} {
+        if {$direction eq "back" || ![get_property $pin is_register_clock]} {
+          dict set found $name [get_property $pin lib_pin_name]
+        }
+      } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        foreach next [get_pins -of_objects $cell -filter "direction==$side"] {
+          set next_net [$next net]
+          if {$next_net ne "NULL" && ![dict exists $seen $next_net]} {
+            dict set seen $next_net 1
+            lappend queue $next_net
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc late_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "no late arrival at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+proc mean {values} {
+  if {![llength $values]} {
+    error "mean of no values"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 proc read_lines {path} {
@@ -325,10 +378,130 @@ if {[catch {
         dict set skew $clock $check ?
       }
     }
-    say [format "clock %s latency %s ps at %s to %s ps at %s, skew %s ps, report_clock_skew setup %s ps hold %s ps" \
+    say [format "info clock %s latency %s ps at %s to %s ps at %s, skew %s ps, report_clock_skew setup %s ps hold %s ps" \
       $clock [dict get $rise min] [dict get $rise min_pin] [dict get $rise max] [dict get $rise max_pin] \
       [dict get $rise skew] [dict get $skew $clock setup] [dict get $skew $clock hold]]
   }
+
+  # Find each slice's stage registers
+  # These are the top registers whose output reaches a slice input, or whose
+  # data input is reached from a slice output, through buffers and inverters.
+  set top_registers [dict create]
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {![string match u_slice_*/* $name]} {
+      dict set top_registers $name $cell
+    }
+  }
+  set stages [dict create]
+  set stage_counts [dict create]
+  set stage_lines {}
+  foreach slice [lsort -dictionary [lmap slice $slices {get_full_name $slice}]] {
+    set feeding [dict create]
+    set fed [dict create]
+    foreach pin [get_pins $slice/*] {
+      set net [$pin net]
+      if {$net eq "NULL"} continue
+      switch [get_property $pin direction] {
+        input {
+          set feeding [dict merge $feeding [top_registers_on $net back]]
+        }
+        output {
+          set fed [dict merge $fed [top_registers_on $net forward]]
+        }
+      }
+    }
+    dict set stages $slice [dict keys [dict merge $feeding $fed]]
+    dict set stage_counts $slice "[dict size $feeding] feeding, [dict size $fed] fed"
+  }
+
+  # Measure the late arrival at slice and stage registers
+  set macros [lmap cell [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"] {get_full_name $cell}]
+  set slice_arrivals [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {![regexp {^(u_slice_\d+)/(.*)/[^/]+$} $name -> slice cell]} continue
+    if {"$slice/$cell" in $macros} continue
+    dict lappend slice_arrivals $slice [late_arrival $pin]
+  }
+  if {$development} {
+    say "WARNING skew_budget not judged, the top clock is ideal in development"
+  }
+  set judged [expr {!$development}]
+  if {[dict exists $skew_window $corner]} {
+    lassign [dict get $skew_window $corner] low high
+    set window [format "%+g to %+g ps" $low $high]
+  } else {
+    fail "skew_budget has no window for $corner"
+    set window "none"
+    set judged 0
+  }
+  set stage_means [dict create]
+  dict for {slice registers} $stages {
+    if {![llength $registers]} {
+      fail "skew_budget $slice has no stage registers"
+      continue
+    }
+    if {![dict exists $slice_arrivals $slice]} {
+      fail "skew_budget $slice has no register clock pins on core_clk"
+      continue
+    }
+    set arrivals {}
+    foreach name $registers {
+      set pin [get_pins -of_objects [dict get $top_registers $name] -filter is_register_clock]
+      set arrival [late_arrival $pin]
+      lappend arrivals $arrival
+      lappend stage_lines [format "%-10s %8.2f %-24s %s" $slice $arrival \
+        [get_property [dict get $top_registers $name] ref_name] $name]
+    }
+    set stage_mean [mean $arrivals]
+    dict set stage_means $slice $stage_mean
+    set slice_mean [mean [dict get $slice_arrivals $slice]]
+    set entry [mean [lmap pin [sta::net_load_pins [[get_pins $slice/core_clk] net]] {
+      expr {[string match $slice/* [get_full_name $pin]] ? [late_arrival $pin] : [continue]}
+    }]]
+    set difference [expr {$slice_mean - $stage_mean}]
+    say [format "skew_budget %s D %+.1f ps, window %s, stage registers %d (%s) at %.1f ps, slice registers %d at %.1f ps, slice insertion %.1f ps" \
+      $slice $difference $window [llength $registers] [dict get $stage_counts $slice] $stage_mean \
+      [llength [dict get $slice_arrivals $slice]] $slice_mean [expr {$slice_mean - $entry}]]
+    if {$judged && ($difference < $low || $difference > $high)} {
+      fail [format "skew_budget %s D %+.1f ps outside %s" $slice $difference $window]
+    }
+  }
+
+  # Compare the stages of neighbouring regions
+  # Two regions are neighbours where a stage register of one drives the D pin
+  # of a stage register of the other. Scan stitching through SI is left out.
+  set owner [dict create]
+  dict for {slice registers} $stages {
+    foreach name $registers {
+      dict set owner $name $slice
+    }
+  }
+  set links [dict create]
+  dict for {slice registers} $stages {
+    foreach name $registers {
+      set output [get_pins -of_objects [dict get $top_registers $name] -filter "direction==output"]
+      dict for {load pin} [top_registers_on [$output net] forward] {
+        if {$pin eq "D" && [dict exists $owner $load] && [dict get $owner $load] ne $slice} {
+          dict incr links "$slice [dict get $owner $load]"
+        }
+      }
+    }
+  }
+  if {![dict size $links]} {
+    say "info stage_spread no neighbouring regions found"
+  }
+  dict for {pair count} $links {
+    lassign $pair from to
+    if {![dict exists $stage_means $from] || ![dict exists $stage_means $to]} continue
+    set difference [expr {[dict get $stage_means $to] - [dict get $stage_means $from]}]
+    say [format "info stage_spread %s to %s, %d paths, stage means %.1f and %.1f ps, difference %+.1f ps" \
+      $from $to $count [dict get $stage_means $from] [dict get $stage_means $to] $difference]
+  }
+  write_report skew_budget.rpt "[join $stage_lines \n]\n"
+
+  progress "measured the slice to stage skew"
 
   # Check the clock pin slews along every tree
   # In development the top's clock ports keep the SDC's driving cell on an

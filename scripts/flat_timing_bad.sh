@@ -11,6 +11,10 @@ slice_out=${FLAT_SLICE_OUT:-build/epd_slice_a/signoff_full}
 top_out=${FLAT_TOP_OUT:-build/flat/dev}
 libs=${FLAT_LIBS:-build/epd_slice_a/synth.libs}
 development=${FLAT_ALLOW_NO_TOP_SPEF:-1}
+signoff_slice=${FLAT_BAD_SIGNOFF_SLICE_OUT:-build/signoff/epd_slice}
+signoff_top=${FLAT_BAD_SIGNOFF_TOP_OUT:-build/signoff/epd}
+signoff_libs=${FLAT_BAD_SIGNOFF_LIBS:-build/epd_slice/synth.libs}
+read -r -a selected <<< "${FLAT_BAD_CASES:-}"
 runner=scripts/flat_timing.sh
 failures=0
 
@@ -38,6 +42,10 @@ expect() {
     shift
   done
   shift
+  if (( ${#selected[@]} )) && [[ " ${selected[*]} " != *" $case "* ]]; then
+    progress "$case not run, not in FLAT_BAD_CASES"
+    return 0
+  fi
   progress "running $case"
   env FLAT_OUT="$bad/$case" FLAT_LIBS="$libs" FLAT_ALLOW_NO_TOP_SPEF="$development" \
     FLAT_SLICE_OUT="$slice_out" FLAT_TOP_OUT="$top_out" \
@@ -86,6 +94,15 @@ cat > "$bad/crash.sdc" <<'END'
 # Bad input for flat timing: sta stops on a segmentation fault
 exec kill -SEGV [pid]
 END
+cat > "$bad/late_slice.sdc" <<'END'
+# Bad input for flat timing: core_clk reaches u_slice_3 150 ps late
+set clock_net [[get_pins u_slice_3/core_clk] net]
+foreach driver [sta::net_driver_pins $clock_net] {
+  foreach load [sta::net_load_pins $clock_net] {
+    set_assigned_delay -net -from $driver -to $load 150
+  }
+}
+END
 
 # Check the inputs that stop a run before sta
 expect missing_spef 'FAIL missing .*slice_no_ff/parasitics/FF\.spef' -- \
@@ -109,8 +126,18 @@ for job in $(jobs -p); do
 done
 cat "$bad"/{tight_constraints,lost_parasitics,garbled_reports,crash}.result
 
+# Check the slice to stage window on the sign-off inputs
+# Development inputs have no top clock tree, so the window is not judged there.
+expect late_slice '^flat_timing: func FF FAIL skew_budget u_slice_3 D \+[0-9.]+ ps outside' -- \
+  FLAT_SLICE_OUT="$signoff_slice" FLAT_TOP_OUT="$signoff_top" FLAT_LIBS="$signoff_libs" \
+  FLAT_ALLOW_NO_TOP_SPEF=0 FLAT_CORNERS=FF FLAT_EXTRA_SDC="$bad/late_slice.sdc" || failures=$((failures + 1))
+
 if (( failures )); then
   progress "FAIL $failures cases did not fail as expected"
   exit 1
 fi
-progress "failed as expected"
+if (( ${#selected[@]} )); then
+  progress "failed as expected, only ${selected[*]} run"
+else
+  progress "failed as expected"
+fi
