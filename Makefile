@@ -69,9 +69,15 @@ signoff-slice: gds
 signoff-top: epd
 	$(SIGNOFF) run signoff/epd.toml -j $(TOP_SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEWS) $(SIGNOFF_FLAGS)
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
-handoff: gds epd
-	bash scripts/handoff.sh
+# Hand-off views of both steppings and levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+# Empty HANDOFF_TARGETS to hand off finished builds without remaking them.
+HANDOFF_TARGETS ?= gds epd b0-gds b0-views b0-top-gds
+HANDOFF_DIR ?= build/handoff
+B0_TOP_GDS ?= $(B0_TOP_BUILD)/final.gds
+
+handoff: $(HANDOFF_TARGETS)
+	HANDOFF_DIR=$(HANDOFF_DIR) SLICE_BUILD=$(SLICE_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) TOP_BUILD=$(TOP_BUILD) \
+	  B0_BUILD=$(B0_BUILD) B0_VIEWS=$(B0_VIEWS) B0_TOP_GDS=$(B0_TOP_GDS) bash scripts/handoff.sh
 
 clean:
 	rm -rf build/*

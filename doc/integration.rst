@@ -265,8 +265,71 @@ clock-to-output delays. You should note the following when you use them:
   insertion delay from the table in Clocks instead.
 
 The top's view at each corner reads the slice's view of the same corner.
-The B0 stepping is not built yet. Its hand-off will hold the same files,
-written by the same command from the B0 databases.
+
+Hand-off by stepping
+--------------------
+
+The hand-off holds one folder for each stepping, ``a0`` and ``b0``, and each
+of them contains an ``epd_slice`` and an ``epd`` folder with the files of
+Hand-off views. B0 changes metal inside the slice only, so the top's own
+cells and wires are the same in both steppings. The table gives the source
+of each file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - file
+     - ``a0``
+     - ``b0``
+   * - ``epd_slice.gds``, ``epd_slice.spef``
+     - A0 slice build
+     - B0 slice build, after its ECO extraction
+   * - ``epd_slice.lef``, ``epd_slice.v``
+     - written from the A0 slice's final database
+     - written from the B0 slice's final database
+   * - ``epd_slice_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - A0 slice views
+     - B0 slice views
+   * - ``epd.gds``
+     - A0 top build
+     - B0 top build, the A0 top with the B0 slice layout
+   * - ``epd.lef``, ``epd.v``, ``epd.spef``
+     - written from or copied out of the A0 top build
+     - the same files as ``a0``
+   * - ``epd_ss.lib``, ``epd_tt.lib``, ``epd_ff.lib``
+     - top views with the A0 slice views
+     - top views with the B0 slice views
+   * - SDC files
+     - the project's constraints by mode
+     - the same files as ``a0``
+
+``MANIFEST`` in the hand-off folder lists every file with its SHA-256
+checksum and its source. Its first two columns can be read by
+``sha256sum -c``. To check a copied hand-off against it, together with the
+file set and the Liberty checks below, run ``HANDOFF_VERIFY=1
+HANDOFF_DIR=<folder> bash scripts/handoff.sh``.
+
+The slice abstract in the hand-off is written with every layer that the
+slice uses closed over the block, M6 included. The abstract that the top's
+own flow reads from the slice views leaves M6 open, because the top places
+its own M6 blockage over each slice, so you must not take that copy for
+integration. ``make handoff`` fails in any of these cases:
+
+* an input is missing or empty, the B0 slice's extraction among them,
+* a slice or top Liberty view holds no cell of its level, or its SS and FF
+  views are equal,
+* a hand-off slice abstract has no M6 obstruction, or the views' abstract
+  has one,
+* the B0 slice abstract differs from A0's in any pin or outside its pins.
+
+It also reports in how many lines the B0 slice and top Liberty views differ
+from A0's, without judging the count.
+
+``make handoff`` first remakes both steppings through ``gds``, ``epd``,
+``b0-gds``, ``b0-views`` and ``b0-top-gds``. To hand off finished builds as
+they stand, set ``HANDOFF_TARGETS`` empty and point ``SLICE_BUILD``,
+``TOP_BUILD``, ``B0_BUILD`` and ``B0_TOP_GDS`` at them.
 
 Estimates
 ---------
