@@ -210,10 +210,23 @@ the check to fail.
    * - ``scripts/flat_timing.sh``
      - setup and hold of both levels flat in ``sta``, func and shift at SS and
        FF, with the top's SPEF and each slice copy's SPEF by ``-path``;
-       clock latency, skew and clock-pin slew
+       clock latency, skew and clock-pin slew; each slice's register
+       arrival against its stage registers', within the specification's
+       window
      - a missing SPEF, a 400 ps period with a 20 ps clock slew limit, 100
-       nets taken out of a SPEF, unparsable reports, a crashed ``sta``
-       (``scripts/flat_timing_bad.sh``)
+       nets taken out of a SPEF, unparsable reports, a crashed ``sta``, one
+       slice's ``core_clk`` made 150 ps late (``scripts/flat_timing_bad.sh``)
+   * - ``scripts/handoff.sh``
+     - every hand-off file of both steppings and levels present and
+       non-empty, each Liberty view holding its cell and differing between
+       SS and FF, the slice LEF a full abstract with M6 obstructions, equal
+       pins in the A0 and B0 slice abstracts, checksums against the MANIFEST
+     - missing and empty inputs, a renamed Liberty cell, equal SS and FF
+       views, a stripped or full abstract in the wrong place, a moved pin,
+       a tampered hand-off folder
+   * - ``scripts/base_xor.py``
+     - every layer below M1 of a B0 GDS equal to its A0 GDS
+     - a GDS with one cell moved, a missing GDS (``make b0-checks-bad``)
 
 ``make scan-shift`` shifts a pattern through all 45 chains of both levels'
 netlists, and ``make reset-x`` releases both resets from an all-unknown state
@@ -237,4 +250,13 @@ Not covered
   ``h < g + 64``, with ``g`` the beats gathered) relies on the gather reading
   at most 16 beats ahead of the port, a depth taken from the RTL and not
   from the specification.
-- The B0 stepping is not built yet.
+- The flat timing window for a slice (-28 to +82 ps at FF) is derived from
+  the specification's figures. On a slice made late on purpose, flat hold
+  already failed from about +71 ps on D pins and +49 ps on scan inputs, so
+  the window's late edge is looser than the hold check it stands for, and
+  flat hold remains the binding test. The slice insertion that flat timing
+  measures (132 ps at FF, 218 ps at SS) is also below the figures that the
+  window was derived from (147 and 231 ps).
+- The B0 slice Liberty gives 3.57 um2 less area than A0's, although both
+  databases hold the same 345,860 instances of the same masters (21,244.475
+  um2 in all); the cause was not found.
