@@ -188,29 +188,6 @@ dict for {point info} $points {
 # Hold comes last: setup repair, run after it on a trial, undid 26 ps of it.
 # Setup keeps 15 ps, and hold repair may not take it: in runs/top-05, with
 # 5 ps, sign-off read the elbow's scan inputs 10 ps worse than this stage did.
-
-# Drive each hop over the west slices from a BUFx16f
-# A hop crosses a whole slice, where no repeater can stand, so its far-end
-# slew rests on its driver and its wire alone. On runs/top-05's routes, 69
-# of the 79 pins over the slew limit were hop ends, and a BUFx16f in place
-# of a BUFx6f took 40 to 50 ps off them.
-set arm_right [expr {round(($notch_x + 10) * $dbu)}]
-set upsized 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set box [$net getTermBBox]
-  if {[$box xMax] >= $arm_right || [$box yMax] - [$box yMin] <= 150 * $dbu} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    set master [[$driver getMaster] getName]
-    if {[regexp {^BUFx([0-9]+)} $master -> strength] && $strength < 16} {
-      replace_cell [$driver getName] BUFx16f_ASAP7_75t_L
-      incr upsized
-    }
-  }
-}
-puts "top: balance, $upsized hop drivers resized to BUFx16f"
 repair_design -slew_margin 10 -cap_margin 10
 report_corners "after slew repair"
 repair_timing -setup -skip_pin_swap -setup_margin 15

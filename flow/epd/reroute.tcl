@@ -300,6 +300,27 @@ report_corners "after balancing"
 # Repair slew and setup on the global routes, hold on placement parasitics
 # as in the route stage, whose hold repair on the global routes stalled
 set masters [snapshot_masters]
+
+# Drive each hop from a BUFx16f
+# A hop crosses a whole slice, where no repeater can stand, so its far-end
+# slew rests on its driver and its wire alone. On runs/top-05's routes, 69
+# of the 79 pins over the slew limit were hop ends, and a BUFx16f in place
+# of a BUFx6f took 40 to 50 ps off them. Done in the balance stage instead,
+# the resize made all 901 hops changed nets, and their new global routes
+# pushed the trunk to two channels 80 ps late (runs/release-1.0.rst).
+set upsized 0
+foreach net $hops {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[regexp {^BUFx([0-9]+)} [[$driver getMaster] getName] -> strength] && $strength < 16} {
+      replace_cell [$driver getName] BUFx16f_ASAP7_75t_L
+      incr upsized
+    }
+  }
+}
+puts "top: reroute, $upsized hop drivers resized to BUFx16f"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin 10
 global_route -start_incremental
