@@ -100,16 +100,22 @@ b0-checks-bad: b0-gds b0-views
 	  echo "top: FAIL the abstract comparison passed a moved pin"; exit 1; fi
 	@echo "b0: every bad input failed as it should"
 
-# B0 top: the A0 top's DEF streamed with the B0 slice
+# B0 top: the A0 top's DEF streamed with the B0 slice, and read over the B0
+# slice abstract into the B0 top database
 # The slice abstract must equal A0's, because the top's wires land on its pins.
 b0-top-gds: b0-gds b0-views $(B0_TOP_A0_TARGET)
-	@$(B0_TOP_STAGE) gds "$(B0_TOP_A0)/final.def $(B0_BUILD)/final.gds $(B0_VIEWS)/epd_slice.lef $(B0_A0_VIEWS)/epd_slice.lef \
-	  $(B0_SCRIPTS)/same_abstract.py $(B0_ROOT)/flow/scripts/gds.sh" sh -c '\
+	@$(B0_TOP_STAGE) gds "$(B0_TOP_A0)/final.def $(B0_TOP_A0)/final.odb $(B0_BUILD)/final.gds $(B0_VIEWS)/epd_slice.lef $(B0_A0_VIEWS)/epd_slice.lef \
+	  $(B0_SCRIPTS)/same_abstract.py $(B0_ROOT)/flow/scripts/gds.sh $(B0_SCRIPTS)/top_core.tcl $(B0_SCRIPTS)/top_db.tcl" sh -c '\
 	  python3 $(B0_SCRIPTS)/same_abstract.py $(B0_A0_VIEWS)/epd_slice.lef $(B0_VIEWS)/epd_slice.lef && \
 	  cp $(B0_TOP_A0)/final.def $(B0_TOP_BUILD)/final.def && \
 	  GDS_BUILD=$(B0_TOP_BUILD) GDS_DESIGN=epd GDS_PREFIX=top PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  GDS_EXTRA_LEFS=$(B0_VIEWS)/epd_slice.lef GDS_EXTRA_FILES=$(B0_BUILD)/final.gds \
-	  $(B0_ROOT)/flow/scripts/gds.sh'
+	  $(B0_ROOT)/flow/scripts/gds.sh && \
+	  B0_TOP_A0_DB=$(B0_TOP_A0)/final.odb B0_TOP_CORE=$(B0_TOP_BUILD)/a0_core.txt \
+	  $(B0_OPENROAD) $(B0_SCRIPTS)/top_core.tcl && \
+	  B0_TOP_CORE=$(B0_TOP_BUILD)/a0_core.txt B0_SLICE_LEF=$(B0_VIEWS)/epd_slice.lef \
+	  B0_TOP_DEF=$(B0_TOP_BUILD)/final.def B0_TOP_DB=$(B0_TOP_BUILD)/final.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(B0_OPENROAD) $(B0_SCRIPTS)/top_db.tcl'
 
 b0-top-xor: b0-top-gds
 	$(B0_XOR) $(B0_TOP_A0)/final.gds $(B0_TOP_BUILD)/final.gds

@@ -12,10 +12,11 @@ b0_build = "build/b0_slice"
 b0_rtl = "build/b0_slice/rtl"
 b0_slice_signoff = "build/signoff/epd_slice_b0"
 
-# The top's own cells and wires are A0's, so its synthesis is too
+# The top's own cells and wires are A0's, so its synthesis is too. Its
+# database is A0's DEF read over the B0 slice abstract.
 [files]
 synth = "$a0_top/synth.v"
-odb = "$a0_top/final.odb"
+odb = "$b0_top/final.odb"
 gds = "$b0_top/final.gds"
 
 # Every top cell and wire stays as in A0
