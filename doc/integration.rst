@@ -6,12 +6,20 @@ over its bounding box, built in ASAP7. Its eight slices (``epd_slice``) are
 hardened once and placed inside it, four in the west arm and four in the
 south arm. The top logic sits in the elbow at the southwest, and the range
 decoder is expected in the notch at the northeast. The EPD runs ``core_clk``
-at 1.125 GHz and ``apb_pclk`` at 100 MHz. These notes describe the A0
-stepping.
+at 1.125 GHz and ``apb_pclk`` at 100 MHz.
 
-The slice is signed off. The top is routed with a GDS, but its last sign-off
-run (run record top-04) still misses setup, hold, port skew and IR drop, so
-the top's figures below will change when it closes.
+Two steppings are delivered. A0 implements the v1 entropy model. B0 carries
+the two v1.1 changes as a metal-only respin of A0: the slice is rewired
+through placed spare cells above M1, and the top's own cells and wires are
+A0's. Both steppings have the same pins, outline, abstracts, clocks and
+power grid, so everything below holds for both unless a section says
+otherwise.
+
+Both steppings of the slice are signed off. The top of either stepping is
+routed with a GDS and passes most of its sign-off, but not hold at the fast
+and typical corners, the slew limit at the far ends of the hops over the
+west slices, and one M4 spacing marker (run record release-1.0). The top's
+figures below may change when it closes.
 
 Pins
 ----
@@ -128,26 +136,24 @@ The two clocks are asynchronous, and every crossing between them is inside
 the EPD. All corners are timed with 5% on-chip variation.
 
 The insertion delay below is the mean clock arrival at the top's own
-registers. The sign-off figures come from the sign-off run of top-04, which
-drives the clock pin with a BUFx2. The view figures come from the sessions
-that write the hand-off Liberty, on the flow's extraction and without that
-driver.
+registers, from the sessions that write the hand-off Liberty on the flow's
+extraction of release 1.0, without a driver at the clock pin. B0 gives the
+same figures.
 
-=======  ==================  ==================  ==================  ==================
-corner   core_clk, sign-off  core_clk, views     apb_pclk, sign-off  apb_pclk, views
-=======  ==================  ==================  ==================  ==================
-SS       747.7 ps            738.9 ps            187.5 ps            122.7 ps
-TT       571.9 ps            566.1 ps            133.1 ps            96.2 ps
-FF       467.8 ps            463.8 ps            102.9 ps            80.5 ps
-=======  ==================  ==================  ==================  ==================
+=======  ========  ========
+corner   core_clk  apb_pclk
+=======  ========  ========
+SS       701.5 ps  125.8 ps
+TT       532.5 ps  98.7 ps
+FF       433.5 ps  82.6 ps
+=======  ========  ========
 
-The ``core_clk`` tree of the top is not yet balanced. In the same sign-off
-run the port registers lie up to 48.3 ps from the mean at SS, against a
-limit of 44.4 ps, and on the flow's extraction of top-04 the regions' mean
-arrivals span 750 to 1,064 ps at SS. Inside each slice the clock takes a
-further 261 ps (SS), 190 ps (TT) and 150 ps (FF) to the slice's registers,
-from the slice's sign-off run (run record slice-05). The slice's SS view,
-written without a driver at its clock pin, gives 231 ps.
+The top's port registers lie within the 44.4 ps (5% of the period) that
+sign-off allows around their mean at every corner, and every clock pin is
+within the 60 ps slew limit. Channels 2 and 3 of the west arm are clocked
+80 to 95 ps later than the other regions in release 1.0, which is the cause
+of its hold misses. Inside each slice the clock takes a further 231 ps (SS),
+as the slice's SS view gives without a driver at its clock pin.
 
 Resets
 ------
@@ -198,11 +204,10 @@ Power
 
 The static drop of a rail may be at most 3% of the supply across both
 levels, and the table gives each level's share. The drop is analysed with
-every M7 strap of the top fed from above. The slice measures 0.46% (3.2 mV)
-in its sign-off run. The top's sign-off run of top-04 measures 24.7% on VDD
-and 23.6% on VSS, in the rows beside the slices, where the halo of the
-slices' grid cuts the cell rails. The top's share is therefore not met, and
-the sum of the two levels is not yet shown to fit.
+every M7 strap of the top fed from above. The slice measures 0.42% on VDD
+and 0.49% on VSS in its sign-off run, and the top passes its 1% share in
+release 1.0 (0.82% on both rails in run record top-05, whose grid is the
+same), so the sum stays within 3%.
 
 Hand-off views
 --------------
@@ -343,8 +348,8 @@ These figures rest on models that are not sign-off quality:
 * For IR drop each 256x128 store is taken at 1.6 mW and the 64x256 store at
   1.2 mW.
 * The top is timed against the slice's abstract and timing views. Flat
-  timing on the top's sign-off netlist and SPEF reads setup -101.3 ps at SS
-  and hold -109.0 ps at FF, against -56.5 ps and -108.7 ps in the sign-off
-  run that uses the views.
-* The top's views inherit the unbalanced clock tree and the open sign-off
-  checks of top-04.
+  timing on the top's sign-off netlist and SPEF of release 1.0 reads setup
+  -16.9 ps at SS on ``hyper_valid``, which the views do not show, and hold
+  -34.8 ps at FF, against -34.5 ps in the sign-off run that uses the views.
+* The top's views inherit the open hold and slew checks of release 1.0.
+

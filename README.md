@@ -1,59 +1,58 @@
 # Antisana-EPD
 
-The Antisana-EPD is the attention entropy-parameter decoder of a learned-image decoder chip. For each position it gives the range decoder a mean and a scale index for all 128 latent channels, computed by an attention context model over a causal window of already decoded latents. It is built in ASAP7 at 1.125 GHz as eight identical hardened slices of 16 channels in an L-shaped top, and a metal-only B0 respin will carry two model changes.
+The Antisana-EPD is the attention entropy-parameter decoder of a learned-image decoder chip. For each position it gives the range decoder a mean and a scale index for all 128 latent channels, computed by an attention context model over a causal window of already decoded latents. It is built in ASAP7 at 1.125 GHz as eight identical hardened slices of 16 channels in an L-shaped top, and a metal-only B0 respin carries the two v1.1 model changes.
 
-<img src="doc/pictures/epd_slice_route.png" alt="Routed slice" width="160"> <img src="doc/pictures/epd_balance.png" alt="Top of runs/top-05, M7 in cyan over the west slices" width="160">
+<img src="doc/pictures/epd_release.png" alt="Top of release 1.0, M7 in cyan over the west slices" width="200">
 
-**Not signed off.** The slice is signed off (SIGNOFF PASS, runs/slice-06). The top is rebuilt with a new clock trunk, a balance stage that sets its delay chains on extracted routes, and every router range within M7 (runs/top-05). Its sign-off run (SIGNOFF FAIL) passes hold at every corner, port skew, IR drop, routing, equiv, rtl and gatesim, and leaves open: setup -9.9 ps on scan inputs at func SS, 79 pins over the slew limit, an LVS short with 12 M6 DRC markers (core-grid M6 straps over the slices, fixed in the flow at `9b7cdd5` but not yet run), and flat timing's setup -18.9 ps and 155 ps core_clk spread (all in `signoff/pending`). The B0 respin's patch, model and cases are in; its ECO and configurations are drafts, not yet in the build. Release 1.0 is not made.
-
-## RTL freeze
-
-The RTL is frozen at commit `a94c744`. From there on, an RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+**Not signed off at the top.** Release 1.0 is commit `67ce234` (tag `release-1.0`; run record runs/release-1.0.rst). Its clean run built A0 and B0 at both levels from a clean checkout. Both slices are signed off: A0 `epd_slice` and B0 `epd_slice_b0` end in SIGNOFF PASS. The top does not: its sign-off passes setup at every corner, port skew, IR drop, LVS, equivalence and the gate-level simulation at both steppings, and the B0 top keeps every A0 cell and wire (`frozen` passes), but hold misses by 34.5 ps at FF, 61 hop ends over the west slices stay over the slew limit, and one M4 spacing marker is left. The tops' DRC had not finished when these figures were taken, so neither top run reached its verdict. The rows that stay open are in `signoff/pending`.
 
 ## Targets
 
-Slice figures come from the passing sign-off run of runs/slice-06 (flow at commit `9b9df74`). Top figures come from the sign-off run of runs/top-05 (SIGNOFF FAIL, flow at commit `6bfd8ad`), or from the flow or the project's scripts where the row says so. Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates.
+The figures come from the clean run of release 1.0 (flow and configurations at commit `67ce234`; the B0 top's sign-off ran again on the same build with the configuration of `c1edf7b`, see the run record). Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates. B0 differs from A0 only inside the slice, so its top shares A0's top figures except where a row gives its own.
 
-| target | limit | slice | top | run |
-|---|---|---|---|---|
-| throughput | `position_cycles * lanes <= 512` | 64 x 8 = 512 | | bench `+test=workload` |
-| latency without contention | 240 cycles | 192 cycles, over full 28-slot windows and the reply-time sweep | | bench `+test=latency` |
-| setup, every mode and corner | no negative slack | +39.0 ps (func SS) | -9.9 ps (func SS, scan inputs), 22 endpoints, 148 ps in all; TT and FF and shift pass | `signoff` slack |
-| hold, every mode and corner | no negative slack | +12.2 ps (shift FF) | +5.5 ps (FF, both modes) | `signoff` slack |
-| flat timing across the levels | no negative slack; core_clk spread within 100 ps | | setup -18.9 ps (func SS), hold +12.2 ps (FF); spread 155 ps (SS), 143 ps (FF) | `make flat-timing` on the top's sign-off netlist and SPEF |
-| port skew | 5% of the period (44.4 ps) | 12.2 ps (SS) | 17.3 ps (SS), 16.0 (TT), 15.2 (FF); clock-pin slew 40.9 ps (TT, limit 60) | `signoff` clocks |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | 79 pins over 320 ps at SS (worst 490.6 ps), 62 at TT, 60 at FF | `signoff` electrical |
-| DRC, LVS | clean | 0, pass | 12 M6 markers over the south slices in the 1,300 of 6,498 windows the deck ran on; LVS 1 short (VDD, VSS and two slice inputs) | `signoff` drc, lvs |
-| routing layers | M6 slice, M7 top | pass | 0 nets above M7, 0 router violations | `signoff` routing |
-| global route overflow | 0 | 0 | 0, on M2-M7 | flow logs |
-| static IR drop | 2% slice, 1% top | 0.42% VDD, 0.49% VSS | 0.82% VDD, 0.82% VSS | `signoff` ir |
-| rails strapped | no rail over 10.8 um without a cut to M3 | 5.4 um | 5.4 um | `scripts/check_rails.tcl` |
-| power on the workload (TT) | | 37.6 mW | 318.8 mW, the eight slices counted at 37.6 mW each | `signoff` power |
-| cells | planned 28,000 a slice, 14,000 top | 47,934 synthesized | 16,237 synthesized, 4,360 um2 of logic cells routed | `signoff` size; top: `scripts/check_spares.tcl` |
-| SLVT share | at most 35% | 13.1% (slice-05) | 5.7% routed | `scripts/check_vt.tcl` |
-| outline | die_area_um2 goal | 109.51 x 215.19 um, 23,566 um2 (goal 23,570) | L of 564.6 x 1,139.7 um, 643,485 um2 bounding box (goal 643,500); 26 channels, widest 11.88 um | `signoff` goals, `scripts/check_outline.tcl` |
-| spare cells | 2-3% of cell area, cluster within 30 um | 2.28%, 25.3 um (slice-05) | 2.65%, 28.8 um, full mix with 88 spare flops in chains | `scripts/check_spares.tcl` |
-| B0 provisions | `round_half` on all 16 lanes, 120 ps on the exponent registers | 16 of 16, 161.6 ps (slice-05) | | `scripts/check_b0.tcl` |
-| scan chains | at most 1,500 flops | 5 chains | 45 chains, at four `apb_pclk` phases, through the spare flops | `make scan-shift` |
-| mutants | 85% of 30, 70% of 20 in control | 90.0%, 95.0% | | `signoff` mutants |
-| coverage | 90% of lines and branches | 100%, 100% | | `signoff` coverage |
-| B0 respin | at most 30 spare gates a change | patch, model and cases landed; ECO not landed | | |
+| target | limit | A0 slice | A0 top | B0 slice | B0 top | run |
+|---|---|---|---|---|---|---|
+| throughput | `position_cycles * lanes <= 512` | 64 x 8 = 512 | | 64 x 8 = 512 | | bench `+test=workload` |
+| latency without contention | 240 cycles | 192 cycles, over full 28-slot windows and the reply-time sweep | | 192 | | bench `+test=latency` |
+| setup, every mode and corner | no negative slack | +39.0 ps (func SS) | pass at every mode and corner (the scan-input miss of top-05 is gone) | +39.1 ps | pass | `signoff` slack |
+| hold, every mode and corner | no negative slack | +12.2 ps (FF) | -34.5 ps (func and shift FF, 92 endpoints), -16.5 ps at TT; SS passes | +12.2 ps | -34.5 ps (FF), as A0 | `signoff` slack |
+| flat timing across the levels | no negative slack; each slice's register arrival within the window of the specification | | setup -16.9 ps (func SS, `hyper_valid` into the hyper distribution, 4 endpoints), hold -34.8 ps (func FF, 94 endpoints); every slice within its skew window (D -3.2 to +24.0 ps at SS, -0.6 to +21.8 ps at FF) | | not run | `make flat-timing`, `make b0-flat-timing` |
+| port skew, clock-pin slew | 5% of the period (44.4 ps); 60 ps | 12.2 ps | pass at every corner | pass | pass | `signoff` clocks |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | 61 pins over 320 ps at SS (worst 445.1 ps, hop ends over the west slices), 56 at TT and FF | pass | as A0 | `signoff` electrical |
+| DRC, LVS | clean | 0, pass | DRC not ended (916 of 1,300 windows run, no verdict); LVS pass | 0, pass | DRC not ended; LVS pass | `signoff` drc, lvs |
+| routing layers | M6 slice, M7 top | pass | 0 nets above M7; 1 M4 spacing marker (net382 at a slice-margin obstruction) | pass | | `signoff` routing |
+| static IR drop | 2% slice, 1% top | 0.42% VDD, 0.49% VSS | pass (within 1% on both rails) | pass | | `signoff` ir |
+| rails strapped | no rail over 10.8 um without a cut to M3 | 5.4 um | 5.4 um | | | `scripts/check_rails.tcl` |
+| power on the workload (TT) | | 37.6 mW | pass; the eight slices counted at 37.6 mW each | 37.6 mW | | `signoff` power |
+| cells | planned 28,000 a slice, 14,000 top | 47,934 synthesized | 4,460 um2 of logic cells routed | 0 added, removed, resized or moved | 0 added, removed or moved | `signoff` size, goals |
+| SLVT share | at most 35% | 17.6% | 5.7% | | | `scripts/check_vt.tcl` |
+| outline | die_area_um2 goal | 109.51 x 215.19 um, 23,566 um2 (goal 23,570) | L of 564.6 x 1,139.7 um, 643,485 um2 bounding box (goal 643,500); 26 channels, widest 11.88 um | same | same | `signoff` goals, `scripts/check_outline.tcl` |
+| spare cells | 2-3% of cell area, cluster within 30 um | 2.09%, 25.1 um | 2.59% of 4,460 um2, 28.8 um, full mix with 88 spare flops on clock leaves and in chains | | | `scripts/check_spares.tcl` |
+| B0 changes | at most 30 spare gates each, no cell added, moved or resized | `round_half` on 16 of 16 lanes, 167.2 ps into and 400.9 ps from the table-address registers | | floor 14 spares, rounding 1 tie-low; 35 nets rerouted; exponent registers +233.6 ps at SS | | `make b0-eco`, `signoff` goals, frozen |
+| base layers below M1 | equal to A0 | | | XOR clean | XOR clean | `scripts/base_xor.py` |
+| equivalence | netlist equal to its RTL | pass | pass | pass, to the changed RTL | pass (the top's netlist to the B0 RTL) | `signoff` equiv |
+| scan chains | at most 1,500 flops | 5 chains | 45 chains, at four `apb_pclk` phases, through the spare flops | | | `make scan-shift` |
+| mutants | 85% of 30, 70% of 20 in control | 90.0%, 95.0% | 90.0%, 95.0% | | | `signoff` mutants |
+| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | | | `signoff` coverage |
 
 A0 has no clock gates. Every register with an enable is a plain flop with a feedback gate at its D input, so all 6,130 flops of a slice are clocked every cycle. On the signed-off slice of slice-05 the enable feedback takes at least 6,633 cells (652.5 um2, 8.9% of the cell area), and on the workload at TT the flops' clock pins draw 7.0 mW and the clock tree 4.5 mW of the slice's 37.4 mW. These are estimates on the typical-only SRAM Liberty (doc/specification.rst, Clock gating cost).
 
 ## Status
 
-Closed: the specification (doc/specification.rst, doc/interface.rst, doc/slice_schedule.rst), the integration notes (doc/integration.rst), the design-review table (doc/design_review.rst), the RTL of both levels, the reference model (model/) with its A0 and B0 cases (tests/cases/), the self-checking testbench (tb/), the slice from RTL to GDS with SIGNOFF PASS at its fixed outline, and the project's own checks and flat timing in `sta`, each seen to fail on a bad input (doc/verification.rst). The top runs from RTL to GDS (`make epd`), with its reroute and balance stages; `make handoff` writes both levels' views, the top's own Liberty at each corner among them; `make scan-shift` and `make reset-x` pass on the top of runs/top-05.
+Closed: the specification (doc/specification.rst, doc/interface.rst, doc/slice_schedule.rst), the integration notes (doc/integration.rst), the design-review table (doc/design_review.rst, with the B0 rows), the RTL of both levels, the reference model (model/) with its A0 and B0 cases (tests/cases/), the self-checking testbench (tb/), both steppings of the slice with SIGNOFF PASS, the B0 ECO (flow/b0/, 15 spare cells, every wire below and beside the changed nets held), the base-layer XOR at both levels, the hand-off of both steppings and levels (`make handoff`), and the project's own checks and flat timing, each seen to fail on a bad input (doc/verification.rst).
 
-Open (the top's rows are in `signoff/pending`):
+Open (the rows are in `signoff/pending`):
 
-- The top's LVS short and its 12 M6 DRC markers: the core grid's M6 straps crossed the slices because the slices' M6 blockage went in after pdngen. `flow/epd/pdn.tcl` puts it in first since `9b7cdd5`; a trial of the pdn stage left no strap over a slice, but no whole run has used it.
-- Setup -9.9 ps on scan inputs at func SS: hold repair's three HB4 cells per elbow scan input. Next: smaller delay cells on those inputs, and more setup margin in the balance stage's repair, as a scripted ECO on the routed top.
-- 79 pins over the slew limit at SS on long repair-buffered nets.
-- Flat timing: setup -18.9 ps on the same scan inputs, and a core_clk spread of 155 ps against the 100 ps budget that the specification derives.
-- A wider rule for the trunk: a double width is illegal on M7, and 160 nm or double spacing stopped or stalled the global router (runs/top-05).
-- The B0 respin: the v1.1 patch (eco/), the model's B0 mode and its boundary cases are in. The slice ECO stage (flow/b0/, flow/b0.mk), the base-layer XOR (scripts/base_xor.py) and the B0 sign-off configurations (signoff/*_b0.toml) are committed as drafts, not yet included by the Makefile: on the A0 slice of slice-05 the ECO used 14 spares for the exponent floor and 1 for the rounding and met setup, hold and slew, and its first B0 sign-off run failed on routing. The B0 top, its flat timing and hand-off, and release 1.0 wait for them.
-- The hand-off's slice abstract now leaves its M6 obstruction to the top (the top's flow holds it as a blockage), so a user of the slice LEF alone must add it.
+- Hold at the top, -34.5 ps at FF and -16.5 ps at TT (92 endpoints at FF, on the latent broadcast pipe from channel 2 into channel 3). The balance stage resized all 901 hop drivers, which made the hops changed nets, and their new routes left channels 2 and 3 clocked 80 to 95 ps late. The resize now runs in the reroute stage (`c0112e9`), which no run has used yet.
+- 61 hop ends over the west slices above the 320 ps slew limit (worst 445.1 ps at SS): their slew rests on the coupling to neighbouring hops on M7, and no repeater can stand over a slice. A 40% M7 limit over the slices stalled the global router.
+- One M4 spacing marker at (123.52, 137.77), left by the balance stage's detailed route. A scripted ECO stage that routes only changed nets with every other wire held (as the B0 slice ECO does) is not finished, so the last violations were not repaired on the routed database.
+- The tops' DRC and the end of their sign-off runs: the DRC had run 916 (A0) and 170 (B0) of 1,300 windows when the figures were taken. The M6 markers of top-05 came from a cause that the flow has removed (`9b7cdd5`), but no DRC run has shown it yet.
+- `signoff run --release` ran on the two slice configurations only (see the run record); the tops have open rows.
+- Flat timing of the B0 top was not run.
+
+## RTL freeze
+
+The RTL is frozen at commit `a94c744`. From there on, an RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 ## Tools
 
@@ -70,8 +69,8 @@ Open (the top's rows are in `signoff/pending`):
 bash .ci/run        # what CI runs: make ci
 make slice          # the slice from RTL to GDS, in build/epd_slice
 make epd            # the top from the slice's views to GDS, in build/epd
-make signoff        # both levels, then sign-off of each, flat timing, own checks, scan and reset simulations
-make handoff        # GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels, in build/handoff
+make signoff        # A0 and B0 at both levels, their sign-offs, flat timing, XORs, own checks, scan and reset simulations
+make handoff        # GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both steppings and levels, in build/handoff
 make checks-bad     # show that each of the project's own checks fails on a bad input
 ```
 
