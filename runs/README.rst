@@ -133,10 +133,10 @@ this file.
    * - release-1.0
      - epd_slice, epd, epd_slice_b0, epd_b0
      - clean build of both steppings, signoff runs (slices SIGNOFF PASS)
-     - pass at every corner (top, signoff); +39.0 (slice)
+     - +0.7 (top, signoff); +39.0 (slice)
      - 0
      - -34.5 (top FF, signoff); +12.2 (slice FF)
      - 0
-     - top DRC not ended; 1 M4 routing marker; LVS pass
+     - 0 (top, in 1,300 of 6,498 windows); 1 M4 routing marker; LVS clean
      - 4,460 (top), 7,328 (slice)
      - release-1.0.rst

@@ -70,9 +70,17 @@ The orchestrator's lines (``build/logs/signoff``):
 
    signoff_all: a0-slice-signoff: SIGNOFF PASS epd_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    signoff_all: b0-slice: SIGNOFF PASS epd_slice_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-   (the A0 and B0 top runs had not ended when this record was written:
-   their DRC had run 916 and 170 of 1,300 windows, and every other check had
-   reported, as listed below)
+   signoff_all: a0-top-signoff: SIGNOFF FAIL epd (not signed off): 23 passed; failed: routing, drc, lvs; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   (the B0 top run was stopped by the kernel for want of memory during its
+   DRC; every other check had reported, as listed below)
+
+The B0 top's sign-off process (9.8 GB) was killed by the kernel's
+out-of-memory handler at 09:27, while the A0 top's sign-off, the two slice
+release runs and a hand-off of this build ran beside it. Before that it had
+reported: frozen (every A0 top cell and wire kept), equiv to the changed
+RTL, rtl, gatesim, crossings, LVS, IR, clocks, power, placement and mutants
+passing, and the same hold, slew and M4 failures as the A0 top. Its DRC,
+goals and verdict are missing.
 
 ``lock`` was not applicable in the release folder, which has no locked
 limits beside it; ``signoff lock`` in the project's own checkout gave
@@ -119,7 +127,7 @@ Sign-off of the A0 top against top-05:
      - release 1.0
    * - setup, every mode and corner
      - -9.9 ps (func SS, scan inputs)
-     - pass
+     - +0.7 ps, pass
    * - hold
      - +5.5 ps (FF)
      - -34.5 ps (FF), -16.5 ps (TT), 92 endpoints at FF
@@ -128,10 +136,10 @@ Sign-off of the A0 top against top-05:
      - 61 / 56 / 56 (worst 445.1 ps)
    * - LVS
      - 1 short
-     - pass
+     - clean (the check failed only on top-05's short row, which had nothing left under it)
    * - DRC
      - 12 M6 markers in 1,300 of 6,498 windows
-     - not ended (916 of 1,300 windows run)
+     - 0 in 1,300 of 6,498 windows (the check failed only on the two M6 rows of top-05, which had nothing left under them)
    * - routing
      - pass
      - 1 M4 spacing marker (net382 at a slice-margin obstruction)
@@ -173,8 +181,9 @@ threads) fails on both timing checks and passes the new skew budget:
    flat_timing: func FF info stage_spread u_slice_2 to u_slice_4, 139 paths, stage means 461.0 and 549.8 ps, difference +88.8 ps
    flat_timing: func SS clock_slew core_clk worst 410.97 ps at clkspine_west_2/A, 61679 pins, no clock-path limit in the SDC
 
-Every slice lies within its window (D from -3.2 to +24.0 ps at SS and -0.6
-to +21.8 ps at FF). The late channels show as an 89 ps step at FF between
+The shift runs give the same hold miss at FF and pass at SS. Every slice
+lies within its window (D from -3.2 to +24.0 ps at SS and -0.6 to +21.8 ps
+at FF). The late channels show as an 89 ps step at FF between
 the stages beside slices 2 and 4, and as 411 ps of slew at the input of the
 west spine's second buffer, where the trunk to those channels starts. The
 flat setup miss on ``hyper_valid`` is not seen by sign-off on the views.
@@ -188,9 +197,12 @@ a cut), ``scan-shift`` passes through the 5 slice chains and the top's 45
 chains at four ``apb_pclk`` phases, ``reset-x`` passes at both levels, and
 ``b0-checks-bad`` shows each B0 check failing on its bad input.
 
-Not run: ``signoff run --release`` on any configuration. A release run
-needs every figure recorded beforehand and nothing open, and the tops have
-open rows; the slices' release runs did not fit in the time left.
+``signoff run --release`` ran on the two slice configurations only, in
+the release folder with two threads each, after the sign-off runs had
+recorded their figures. The B0 slice's release run failed by error: the
+OpenROAD session of its routing check was killed for want of memory
+(``openroad exited with -9``). The A0 slice's release run had passed every check that had reported when this record was written, and had not ended. The
+tops were not given release runs, since a release run allows no open row.
 
 .. image:: ../doc/pictures/epd_release.png
    :width: 200
