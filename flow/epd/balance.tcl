@@ -23,10 +23,14 @@ set_propagated_clock [all_clocks]
 extract_top reroute
 report_corners "after the reroute, extracted"
 
-# Space the hops whose extracted far-end slew is within 50 ps of the limit,
-# and keep the router off the gaps of the reroute stage's markers; those nets
-# are routed again below
-set spaced [space_hops [find_hops] 270.0 320.0 balance]
+# Count the hops over the slew limit, and keep the router off the gaps of
+# the reroute stage's markers; those nets are routed again below
+# No hop gets the spacing rule here: in top-06, 120 spaced hops took the
+# detailed router about three hours at six threads and left 16 markers after
+# seven passes, full-length M7 shorts and spacings between hops over
+# u_slice_0 where the tracks of the arm's eastern half are full
+# (runs/top-06-eco.rst).
+set spaced [space_hops [find_hops] "" 320.0 balance]
 set marker_nets [block_marker_gaps $reports/reroute_drc.rpt balance]
 
 set signatures_before [net_signatures]

@@ -60,7 +60,8 @@ proc net_load_slew {net} {
 }
 
 # Give double spacing on M6 and M7 to each hop whose extracted far-end slew
-# is over the target, and return their names
+# is over the target, and return their names; with an empty target, only
+# count the hops over the limit
 # A hop's far-end slew rests on its driver, its wire and the coupling to the
 # wires beside it (23 to 65 fF for the same 219 um in top-05). The spacing
 # takes the neighbours a track further away. A rule on every hop did not fit
@@ -75,7 +76,7 @@ proc space_hops {hops target limit stage} {
   foreach net $hops {
     set slew [net_load_slew $net]
     lappend slews $slew
-    if {$slew > $target} {
+    if {$target ne "" && $slew > $target} {
       assign_ndr -ndr hop_space -net [$net getName]
       lappend spaced [$net getName]
     }
@@ -87,8 +88,13 @@ proc space_hops {hops target limit stage} {
       incr over
     }
   }
-  puts [format "top: %s, %d hops, worst load slew %.1f ps, %d over the %.0f ps limit, %d over the %.0f ps target spaced" \
-    $stage [llength $hops] [lindex $slews 0] $over $limit [llength $spaced] $target]
+  if {$target eq ""} {
+    set ruled "none spaced"
+  } else {
+    set ruled [format "%d over the %.0f ps target spaced" [llength $spaced] $target]
+  }
+  puts [format "top: %s, %d hops, worst load slew %.1f ps, %d over the %.0f ps limit, %s" \
+    $stage [llength $hops] [lindex $slews 0] $over $limit $ruled]
   return $spaced
 }
 

@@ -25,10 +25,8 @@ file delete -force $reports/eco_drc.rpt
 read_top_constraints
 set_propagated_clock [all_clocks]
 
-# The targets: the slew limit of the constraints, less a margin, since the
-# neighbours' new routes change a hop's coupling again
+# The slew limit of the constraints
 set slew_limit 320.0
-set slew_target [expr {$slew_limit - 50.0}]
 
 # Count the electrical misses and write the figures of one step
 proc report_step {step} {
@@ -48,7 +46,7 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Space the hops still over the slew target
+# The hops, and those that an earlier stage spaced
 set hops [find_hops]
 set spaced_before {}
 foreach net $hops {
@@ -57,7 +55,9 @@ foreach net $hops {
   }
 }
 set spaced {}
-foreach name [space_hops $hops $slew_target $slew_limit eco] {
+# No new rule, as in the balance stage (runs/top-06-eco.rst): the hops are
+# counted only
+foreach name [space_hops $hops "" $slew_limit eco] {
   if {[lsearch -exact $spaced_before $name] < 0} {
     lappend spaced $name
   }
