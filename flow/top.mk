@@ -19,10 +19,12 @@ TOP_ENV = TOP_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 TOP_STAGE = $(TOP_ENV) $(TOP_SCRIPTS)/stage.sh
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_CORES)
-# The balance and ECO stages route the whole top in detail; they run alone,
-# at their own pinned thread count, since a run repeats only at a fixed one
+# The balance and ECO stages route the whole top in detail, each at its own
+# pinned thread count, since a run repeats only at a fixed one
 TOP_ROUTE_CORES ?= 12
 TOP_ROUTE_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_CORES)
+TOP_ECO_CORES ?= 8
+TOP_ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_ECO_CORES)
 TOP_LOAD = $(TOP_SCRIPTS)/load.tcl $(TOP_SDC) $(TOP_BUILD)/synth.libs
 
 .PHONY: epd epd-views epd-synth epd-floorplan epd-scan epd-pdn epd-place epd-repair epd-cts epd-route epd-reroute epd-balance epd-eco epd-gds epd-picture
@@ -89,7 +91,7 @@ epd-balance: epd-reroute
 # stage's markers, route only the changed nets among the others, and fill
 epd-eco: epd-balance
 	@$(TOP_STAGE) eco "$(TOP_BUILD)/balance.stamp $(TOP_LOAD) $(TOP_SCRIPTS)/closure.tcl $(TOP_SCRIPTS)/eco.tcl" \
-	  $(TOP_ROUTE_OPENROAD) $(TOP_SCRIPTS)/eco.tcl
+	  $(TOP_ECO_OPENROAD) $(TOP_SCRIPTS)/eco.tcl
 
 # The slice's GDS goes in whole, with its LEF for the stream's technology
 epd-gds: epd-eco

@@ -59,17 +59,17 @@ proc net_load_slew {net} {
   return $worst
 }
 
-# Give double spacing on M6 and M7 to each hop whose extracted far-end slew
-# is over the target, and return their names; with an empty target, only
-# count the hops over the limit
+# Give a rule to each hop whose extracted far-end slew is over the target,
+# and return their names; with an empty target, only count the hops over the
+# limit. The rule is double spacing on M6 and M7 unless another is named.
 # A hop's far-end slew rests on its driver, its wire and the coupling to the
 # wires beside it (23 to 65 fF for the same 219 um in top-05). The spacing
 # takes the neighbours a track further away. A rule on every hop did not fit
 # the tracks over the west slices in the global router (runs/top-06-eco.rst).
-proc space_hops {hops target limit stage} {
+proc space_hops {hops target limit stage {rule hop_space} {shape {-spacing {M6:M7 *2}}}} {
   set block [ord::get_db_block]
-  if {[$block findNonDefaultRule hop_space] eq "NULL"} {
-    create_ndr -name hop_space -spacing {M6:M7 *2}
+  if {$target ne "" && [$block findNonDefaultRule $rule] eq "NULL"} {
+    create_ndr -name $rule {*}$shape
   }
   set spaced {}
   set slews {}
@@ -77,7 +77,7 @@ proc space_hops {hops target limit stage} {
     set slew [net_load_slew $net]
     lappend slews $slew
     if {$target ne "" && $slew > $target} {
-      assign_ndr -ndr hop_space -net [$net getName]
+      assign_ndr -ndr $rule -net [$net getName]
       lappend spaced [$net getName]
     }
   }
@@ -91,7 +91,7 @@ proc space_hops {hops target limit stage} {
   if {$target eq ""} {
     set ruled "none spaced"
   } else {
-    set ruled [format "%d over the %.0f ps target spaced" [llength $spaced] $target]
+    set ruled [format "%d over the %.0f ps target given %s" [llength $spaced] $target $rule]
   }
   puts [format "top: %s, %d hops, worst load slew %.1f ps, %d over the %.0f ps limit, %s" \
     $stage [llength $hops] [lindex $slews 0] $over $limit $ruled]
