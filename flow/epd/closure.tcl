@@ -146,6 +146,80 @@ proc block_marker_gaps {report stage} {
   return $nets
 }
 
+# Keep the router's line ends on a layer off the slices' west and east edges
+# An M4 line end 61 nm from a slice's edge, where the rules want more, came
+# back on another net in each full route: net382 in release 1.0 and in the
+# reroute stage of top-06, net1913 in the balance stage of top-07, once
+# net382's gap was blocked. A blockage of the given width along each of those
+# edges keeps every line end out of the gap. The slices have no pins on
+# those edges (all on M5, at the south edge).
+proc block_slice_edges {layer width stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  if {$tech_layer eq "NULL"} {
+    error "no layer $layer"
+  }
+  set step [expr {round($width * $dbu)}]
+  set count 0
+  dict for {number inst} [find_slices] {
+    set box [$inst getBBox]
+    foreach {x0 x1} [list [expr {[$box xMin] - $step}] [$box xMin] [$box xMax] [expr {[$box xMax] + $step}]] {
+      odb::dbObstruction_create $block $tech_layer $x0 [$box yMin] $x1 [$box yMax]
+      incr count
+    }
+  }
+  puts "top: $stage, $count blockages of $width um on $layer along the slices' west and east edges"
+}
+
+# Hold from the input ports, with delay cells before the registers
+# Slacks and margins in ps, the session's time unit.
+# The resizer's hold repair puts no cell on a net that a port drives: in the
+# ECO stage of top-07 it found 44 endpoints under its margin at FF, every one
+# a scan_in port into its retiming register, and added nothing. Each such
+# register gets hold cells before its D pin, one at a time, while its own
+# setup slack stays over the setup margin; a cell that takes the setup slack
+# under it is taken out again. Returns the number of cells added.
+proc repair_port_hold {hold_margin setup_margin cell stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set ends {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -corner fast \
+                  -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[lsearch -exact $ends $end] < 0} {
+      lappend ends $end
+    }
+  }
+  foreach end $ends {
+    set inst [$block findInst [file dirname $end]]
+    if {$inst eq "NULL"} {
+      error "no register for the endpoint $end"
+    }
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    for {set k 0} {$k < 4} {incr k} {
+      set pin [get_pins $end]
+      if {[get_property $pin slack_min] >= $hold_margin} break
+      incr ::port_hold_index
+      set name porthold_$::port_hold_index
+      insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+        -buffer_name $name -net_name net_$name
+      if {[get_property [get_pins $end] slack_max] < $setup_margin} {
+        remove_buffers [get_cells $name]
+        break
+      }
+      incr added
+    }
+    puts [format "top: %s, port hold at %s: hold %.1f ps, setup %.1f ps" $stage $end \
+      [get_property [get_pins $end] slack_min] [get_property [get_pins $end] slack_max]]
+  }
+  puts "top: $stage, [llength $ends] port endpoints under the hold margin, $added hold cells added"
+  return $added
+}
+set ::port_hold_index 0
+
 # Take out a net's wires and guides, so that it is routed again
 proc unroute_net {name} {
   set net [[ord::get_db_block] findNet $name]

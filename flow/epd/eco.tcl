@@ -77,7 +77,10 @@ set_dont_touch [get_nets $hop_names]
 
 # Repair on the extracted wires
 # Slew first, then setup, and hold last with delay cells, as in the balance
-# stage; setup keeps 15 ps.
+# stage; setup keeps 15 ps. Every net keeps its extracted wires, and a new
+# or changed one is estimated from placement (without this, the first run
+# of the stage repaired on wire load models, EST-0027).
+est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
 report_step "after slew repair"
 repair_timing -setup -skip_pin_swap -setup_margin 15
@@ -85,6 +88,8 @@ report_step "after setup repair"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 15 -setup_margin 15 -max_buffer_percent 10
 report_step "after hold repair"
+repair_port_hold 15.0 15.0 HB1xp67_ASAP7_75t_R eco
+report_step "after the ports' hold repair"
 unset_dont_touch [get_nets $hop_names]
 
 # Count the cells that the repairs added and resized
@@ -116,10 +121,12 @@ foreach name $spaced {
   dict set reroute $name widened
 }
 
-# Keep the router off the gaps of the balance stage's markers
+# Keep the router off the gaps of the balance stage's markers, and its M4
+# line ends off the slices' side edges
 foreach name [block_marker_gaps $reports/balance_drc.rpt eco] {
   dict set reroute $name marker
 }
+block_slice_edges M4 0.2 eco
 
 # Route again only if something changed
 if {[dict size $reroute] == 0} {
