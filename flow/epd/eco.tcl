@@ -54,21 +54,17 @@ foreach net $hops {
     lappend spaced_before [$net getName]
   }
 }
-# Widen the hops over the target on M7
-# A hop's far-end slew is about its wire's resistance times its capacitance.
-# Double width on M7 halves the resistance over the slice, and the wire
-# keeps a free track on either side, so its coupling falls too. Given to the
-# 66 hops over 300 ps on the reroute stage's extracted routes, the global
-# router cleared its overflow in 31 extra iterations and dropped no rule,
-# where the spacing rule on 120 hops was dropped from 41 of them
-# (runs/top-07.rst). The rule is kept for the global route.
+# The hops are counted only: double width on M7 is not legal in the kit
+# (M7.W.3 forbids an even multiple of the 32 nm minimum width; the widths
+# table goes from 32 to 160 nm), and the spacing rule stopped the balance
+# stage of top-06 (runs/top-07.rst)
 set spaced {}
-foreach name [space_hops $hops 300.0 $slew_limit eco hop_wide {-width {M7 *2} -spacing {M7 *1}}] {
+foreach name [space_hops $hops "" $slew_limit eco] {
   if {[lsearch -exact $spaced_before $name] < 0} {
     lappend spaced $name
   }
 }
-puts "top: eco, [llength $spaced_before] hops with a rule from the balance stage, [llength $spaced] widened now"
+puts "top: eco, [llength $spaced_before] hops with a rule from the balance stage, [llength $spaced] given one now"
 
 # The hops are kept from the repairs, which could only put buffers over a
 # slice, where none can stand
@@ -118,7 +114,7 @@ dict for {name pins} $signatures_after {
   dict set reroute $name changed
 }
 foreach name $spaced {
-  dict set reroute $name widened
+  dict set reroute $name ruled
 }
 
 # Keep the router off the gaps of the balance stage's markers, and its M4
