@@ -54,12 +54,19 @@ foreach net $hops {
     lappend spaced_before [$net getName]
   }
 }
-# The hops are counted only: double width on M7 is not legal in the kit
-# (M7.W.3 forbids an even multiple of the 32 nm minimum width; the widths
-# table goes from 32 to 160 nm), and the spacing rule stopped the balance
-# stage of top-06 (runs/top-07.rst)
+# Space the hops over 300 ps on M7
+# A hop's far-end slew rests on its wire's resistance and capacitance, and
+# the capacitance is mostly coupling to the hops beside it: on the reroute
+# stage's routes of top-07 the worst hop (net2458, 457 ps) had 57.2 of its
+# 64.7 fF in coupling, the median hop 27.2 of 38.7 fF. Double spacing on M7
+# keeps a free track on either side. Double width would halve the
+# resistance, but is not legal (M7.W.3: the widths table goes from 32 to
+# 160 nm). With the rule on M7 alone for the 66 hops over 300 ps, the
+# global router cleared its overflow and dropped no rule; top-06's rule on
+# M6 and M7 for 120 hops was dropped from 41 of them, which then shorted in
+# detailed routing (runs/top-07.rst). The rule is kept for the global route.
 set spaced {}
-foreach name [space_hops $hops "" $slew_limit eco] {
+foreach name [space_hops $hops 300.0 $slew_limit eco hop_space_m7 {-spacing {M7 *2}}] {
   if {[lsearch -exact $spaced_before $name] < 0} {
     lappend spaced $name
   }
