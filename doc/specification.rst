@@ -467,9 +467,12 @@ through the slice's clock tree path (231 ps at SS), to the latest region.
 They are set twice: on the global routes in the reroute stage, and then on
 the extracted routes in the balance stage, which routes the top again from
 its guides. The ECO stage after it repairs slew, setup and hold on the
-extracted routes of the balanced top, with delay cells for hold, and routes
-only the nets that changed, with the other wires kept; it adds no buffer to
-the trunk or the chains.
+extracted routes of the balanced top, with delay cells for hold (the input
+ports' retiming registers get theirs from the stage itself, since the
+resizer puts no cell on a net that a port drives), and routes the top again
+from its guides, as the balance stage does: a detailed route that kept the
+other wires began with hundreds of thousands of markers (runs/top-06-eco.rst).
+It adds no buffer to the trunk or the chains.
 SRAM clock pins hang on the register tree rather than on a separate macro
 tree. The ``apb_pclk`` tree stays in the elbow.
 
@@ -785,13 +788,22 @@ u_slice_6  0                 the same
 
 Counted over the whole slice, every hop could have double spacing (two
 tracks). The global router does not spread them so: the hops crowd the
-eastern half of the arm, and a
+eastern half of the arm (their drivers lie 120 to a 10 um column there,
+against 75 in the western half), and a
 double-spacing rule on all 906 hops raised the router's first M7 overflow
 from 22 to 12,500 edges, which 31 further iterations had not cleared (half
 an hour, against two minutes without the rule; runs/top-06-eco.rst). The
-drivers are BUFx16f, set in the reroute stage. The rule is given in the ECO
-stage only to the hops whose extracted far-end slew is over 270 ps, which
-are routed again among the other wires.
+drivers are BUFx16f, set in the reroute stage.
+
+A hop's capacitance is mostly coupling to the hops beside it: on the
+reroute stage's routes of top-07, 57.2 of the worst hop's 64.7 fF, and
+27.2 of the median hop's 38.7 fF. Double width, which would halve the
+resistance, is not legal on M7 (M7.W.3). The ECO stage therefore gives
+double spacing on M7 alone to each hop whose far-end slew on the balanced
+top's extracted routes is over 300 ps, and keeps the rule through its
+global route. On 66 hops the global router took it without dropping a rule;
+top-06's balance stage, with the rule on M6 and M7 for 120 hops, lost it on
+41 of them, which then shorted in detailed routing (runs/top-07.rst).
 
 Power grid and IR drop
 ----------------------
