@@ -16,10 +16,11 @@ power grid, so everything below holds for both unless a section says
 otherwise.
 
 Both steppings of the slice are signed off. The top of either stepping is
-routed with a GDS and passes most of its sign-off, but not hold at the fast
-and typical corners, the slew limit at the far ends of the hops over the
-west slices, and one M4 spacing marker (run record release-1.0). The top's
-figures below may change when it closes.
+routed with a GDS and passes its sign-off but for the slew limit at the far
+ends of four nets, three of them hops over the west slices (run record
+top-07; release 1.0 also missed hold and left one M4 marker). The hand-off
+views below are still those of release 1.0; the top's figures may change
+when it closes.
 
 Pins
 ----
@@ -152,7 +153,8 @@ The top's port registers lie within the 44.4 ps (5% of the period) that
 sign-off allows around their mean at every corner, and every clock pin is
 within the 60 ps slew limit. Channels 2 and 3 of the west arm are clocked
 80 to 95 ps later than the other regions in release 1.0, which is the cause
-of its hold misses. Inside each slice the clock takes a further 231 ps (SS),
+of its hold misses; after top-07's balance stage the regions' mean arrivals lie within 21 ps
+of each other at SS. Inside each slice the clock takes a further 231 ps (SS),
 as the slice's SS view gives without a driver at its clock pin.
 
 Resets
@@ -348,8 +350,10 @@ These figures rest on models that are not sign-off quality:
 * For IR drop each 256x128 store is taken at 1.6 mW and the 64x256 store at
   1.2 mW.
 * The top is timed against the slice's abstract and timing views. Flat
-  timing on the top's sign-off netlist and SPEF of release 1.0 reads setup
+  timing on the top's sign-off netlist and SPEF of release 1.0 read setup
   -16.9 ps at SS on ``hyper_valid``, which the views do not show, and hold
-  -34.8 ps at FF, against -34.5 ps in the sign-off run that uses the views.
-* The top's views inherit the open hold and slew checks of release 1.0.
+  -34.8 ps at FF; on top-07's it passes in both modes (setup +19.6 ps at SS,
+  hold +12.2 ps at FF).
+* The top's hand-off views are release 1.0's and inherit its open hold and
+  slew checks; top-07's have not been written.
 

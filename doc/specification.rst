@@ -768,6 +768,12 @@ next to its concave corner. The hyper pins are on the west edge of the elbow,
 and the APB, clock, reset and scan pins on its south edge. All outside
 interfaces thus meet the top logic in the elbow.
 
+In every full route of the top the detailed router left one M4 line end
+61 nm from the west edge of ``u_slice_7``, where the rules want more, on a
+different net once the last one's gap was blocked. The ECO stage therefore
+holds an M4 routing blockage 0.2 um wide along the west and east edge of
+every slice; the slices have no pins on those edges (runs/top-07.rst).
+
 Data hops over the west slices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -142,11 +142,21 @@ this file.
      - release-1.0.rst
    * - top-06
      - epd
-     - balance stage in detailed routing at the time of writing (flow's extraction of the reroute stage)
+     - balance stage stopped in its eighth detailed-routing pass (flow's extraction of the reroute stage)
      - +21.6 (SS, reroute extracted)
      - 0
      - -4.3 (FF, reroute extracted); -6.5 before the balance stage's route
      - 0 (41 hop rules dropped by the global router)
-     - 23 after five passes of the balance stage's route
+     - 16 after seven passes of the balance stage's route
      - not measured
      - top-06-eco.rst
+   * - top-07
+     - epd
+     - GDS, signoff run of the ECO stage without and with the M7 hop rule (SIGNOFF OPEN with the rule: slew only)
+     - +18.5 (SS, signoff)
+     - 0
+     - +15.7 (FF, signoff)
+     - 0
+     - 0 (in 1,300 of 6,498 windows); 0 routing markers; LVS clean
+     - 4,461 (without the rule)
+     - top-07.rst

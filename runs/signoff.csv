@@ -5,20 +5,20 @@ epd,bench_latency_cycles,192
 epd,bench_position_cycles,64
 epd,bench_workload_end_ns,22502.4
 epd,bench_workload_start_ns,7899.7
-epd,cell_area_um2,4460.09
+epd,cell_area_um2,4460.96
 epd,core_area_um2,636141
 epd,die_area_um2,643485
 epd,excepted_endpoints,388
 epd,exceptions,14
-epd,hold_slack_ns,-0.034524
+epd,hold_slack_ns,0.015725
 epd,max_delays_ns,1.3332
 epd,period_ns,0.8888
 epd,position_lane_cycles,512
-epd,power_mw,319.058
-epd,setup_slack_ns,0.00069
+epd,power_mw,318.911
+epd,setup_slack_ns,0.019815
 epd,synth_cells,16237
 epd,timed_endpoints,23688
-epd,wire_length_um,559130
+epd,wire_length_um,560574
 epd_b0,bench_cycles,16445
 epd_b0,bench_lanes,8
 epd_b0,bench_latency_cycles,192
