@@ -153,10 +153,10 @@ this file.
    * - top-07
      - epd
      - GDS, signoff run of the ECO stage without and with the M7 hop rule (SIGNOFF OPEN with the rule: slew only)
-     - +18.5 (SS, signoff)
+     - +19.8 (signoff, with the rule)
      - 0
      - +15.7 (FF, signoff)
-     - 0
+     - 0 (no hop rule dropped)
      - 0 (in 1,300 of 6,498 windows); 0 routing markers; LVS clean
-     - 4,461 (without the rule)
+     - 4,461
      - top-07.rst

@@ -25,20 +25,20 @@ epd_b0,bench_latency_cycles,192
 epd_b0,bench_position_cycles,64
 epd_b0,bench_workload_end_ns,22502.4
 epd_b0,bench_workload_start_ns,7899.7
-epd_b0,cell_area_um2,4460.09
+epd_b0,cell_area_um2,4460.96
 epd_b0,core_area_um2,636141
 epd_b0,die_area_um2,643485
 epd_b0,excepted_endpoints,388
 epd_b0,exceptions,14
-epd_b0,hold_slack_ns,-0.034524
+epd_b0,hold_slack_ns,0.015725
 epd_b0,max_delays_ns,1.3332
 epd_b0,period_ns,0.8888
 epd_b0,position_lane_cycles,512
-epd_b0,power_mw,319.102
-epd_b0,setup_slack_ns,0.00069
+epd_b0,power_mw,318.954
+epd_b0,setup_slack_ns,0.019815
 epd_b0,synth_cells,16237
 epd_b0,timed_endpoints,23688
-epd_b0,wire_length_um,559130
+epd_b0,wire_length_um,560574
 epd_slice,bench_cycles,16445
 epd_slice,bench_lanes,8
 epd_slice,bench_latency_cycles,192
