@@ -32,9 +32,9 @@ Changes
     (``EST-0027``) and added no hold cell;
   - hold cells before the input ports' retiming registers
     (``repair_port_hold`` in ``flow/epd/closure.tcl``, ``d0321fe``). The
-    resizer's hold repair found 44 endpoints under its margin at FF, every
-    one a ``scan_in`` port into its retiming register, and added nothing
-    there: it puts no cell on a net that a port drives;
+    resizer's hold repair found 47 endpoints under its margin at FF, added
+    4 cells and left 44, every one a ``scan_in`` port into its retiming
+    register: it put no cell on a net that a port drives;
   - an M4 routing blockage of 0.2 um along each slice's west and east edge
     (``block_slice_edges``, ``d0321fe``). In every full route of the top one
     M4 line end stopped 61 nm from a slice's edge, where the rules want more:
@@ -108,7 +108,7 @@ route 8,611, 1,551, 957, 33, 6, 6 and 0 markers):
 
 Sign-off of the top without a hop rule (``signoff run signoff/epd.toml -j
 13 --record`` on a copy of the ECO stage's final database and GDS, with the
-pending rows of release 1.0): SIGNOFF FAIL, 25 passed. Setup +22.8 ps and
+pending rows of ``35b8c93``): SIGNOFF FAIL, 25 passed. Setup +22.8 ps and
 hold +15.7 ps over every mode and corner, and the slack check failed only
 on its pending row, which had nothing left under it (``nothing fails under
 the pending row epd:slack: remove the row``); the routing check likewise on
