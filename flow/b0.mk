@@ -47,7 +47,8 @@ b0-synth: b0-rtl
 # Rewire the spares on the A0 routed slice and route the changed nets
 b0-eco: $(B0_A0_TARGET)
 	@$(B0_STAGE) eco "$(B0_A0)/final.odb $(B0_A0)/final.def $(B0_A0)/synth.libs $(B0_SCRIPTS)/eco.sh \
-	  $(B0_SCRIPTS)/eco.tcl $(B0_SCRIPTS)/route.tcl $(B0_SCRIPTS)/splice.py $(B0_SCRIPTS)/finish.tcl" \
+	  $(B0_SCRIPTS)/eco.tcl $(B0_SCRIPTS)/route.tcl $(B0_SCRIPTS)/splice.py $(B0_SCRIPTS)/finish.tcl \
+	  $(B0_ROOT)/flow/scripts/held_route.tcl" \
 	  env $(B0_ENV) bash $(B0_SCRIPTS)/eco.sh
 
 # Extract the B0 slice and time it at SS and FF

@@ -27,7 +27,7 @@ TOP_ECO_CORES ?= 8
 TOP_ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_ECO_CORES)
 TOP_LOAD = $(TOP_SCRIPTS)/load.tcl $(TOP_SDC) $(TOP_BUILD)/synth.libs
 
-.PHONY: epd epd-views epd-synth epd-floorplan epd-scan epd-pdn epd-place epd-repair epd-cts epd-route epd-reroute epd-balance epd-eco epd-gds epd-picture
+.PHONY: epd epd-views epd-synth epd-floorplan epd-scan epd-pdn epd-place epd-repair epd-cts epd-route epd-reroute epd-balance epd-eco epd-respace epd-gds epd-picture
 
 epd: epd-gds
 
@@ -93,9 +93,18 @@ epd-eco: epd-balance
 	@$(TOP_STAGE) eco "$(TOP_BUILD)/balance.stamp $(TOP_LOAD) $(TOP_SCRIPTS)/closure.tcl $(TOP_SCRIPTS)/eco.tcl" \
 	  $(TOP_ECO_OPENROAD) $(TOP_SCRIPTS)/eco.tcl
 
+# Route the nets that the ECO stage's routes leave over the slew target
+# again, with a spacing rule, among the other wires held
+epd-respace: epd-eco
+	@$(TOP_STAGE) respace "$(TOP_BUILD)/eco.stamp $(TOP_LOAD) $(TOP_SCRIPTS)/closure.tcl $(TOP_SCRIPTS)/respace.sh \
+	  $(TOP_SCRIPTS)/respace.tcl $(TOP_SCRIPTS)/respace_route.tcl $(TOP_SCRIPTS)/respace_finish.tcl \
+	  $(TOP_SCRIPTS)/respace_report.tcl $(TOP_ROOT)/flow/b0/splice.py $(TOP_ROOT)/flow/scripts/held_route.tcl \
+	  $(SLICE_VIEWS)/epd_slice.lef" \
+	  env RESPACE_THREADS=$(TOP_CORES) RESPACE_ROUTE_THREADS=$(TOP_ECO_CORES) bash $(TOP_SCRIPTS)/respace.sh
+
 # The slice's GDS goes in whole, with its LEF for the stream's technology
-epd-gds: epd-eco
-	@$(TOP_STAGE) gds "$(TOP_BUILD)/eco.stamp $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/epd_slice.lef $(TOP_ROOT)/flow/scripts/gds.sh" \
+epd-gds: epd-respace
+	@$(TOP_STAGE) gds "$(TOP_BUILD)/respace.stamp $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/epd_slice.lef $(TOP_ROOT)/flow/scripts/gds.sh" \
 	  sh -c 'GDS_BUILD=$(TOP_BUILD) GDS_DESIGN=epd GDS_PREFIX=top \
 	    GDS_EXTRA_LEFS=$(SLICE_VIEWS)/epd_slice.lef GDS_EXTRA_FILES=$(SLICE_BUILD)/final.gds \
 	    $(TOP_ROOT)/flow/scripts/gds.sh'

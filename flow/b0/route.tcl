@@ -5,15 +5,9 @@ set platform $::env(PLATFORM_DIR)
 set reports $build/reports
 file mkdir $reports
 
-# Read the rewired slice from its DEF
-# Nets made special on a database read from the .odb have crashed the
-# router, so this session builds a fresh database from the DEF.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram7_64x256.lef
+# Read the rewired slice from its DEF (flow/scripts/held_route.tcl says why)
+source [file join [file dirname [info script]] .. scripts held_route.tcl]
+read_kit_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef]
 read_def $build/eco.def
 set block [ord::get_db_block]
 puts "slice: read eco.def, [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
@@ -27,10 +21,7 @@ foreach name [split [string trim [exec cat $build/changed_nets.txt]] "\n"] {
   dict set changed $name 1
 }
 
-# Hold every other net as special wiring
-# The detailed router rips up and reroutes neighbours of the nets it works
-# on, even FIXED or dont_touch ones. It leaves special wiring alone, so each
-# held net gets its exact shapes, segments and vias alike, as special boxes.
+# Hold every other net as special wiring, its exact shapes as special boxes
 # The router keeps only the plain spacing (18 nm) to special wiring, not the
 # 20 nm corner rule of M2 and up. A held corner that finish.tcl found too
 # close in an earlier attempt gets a 4 nm square cap in this session, which
@@ -71,45 +62,7 @@ proc cap_corners {special net layer x0 y0 x1 y1} {
 }
 
 set capped 0
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-set iterator [odb::new_dbWirePathItr]
-set held 0
-set boxes 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set special [odb::dbSWire_create $net ROUTED]
-    odb::dbWirePathItr_begin $iterator $wire
-    while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
-      while {[odb::dbWirePathItr_getNextShape $iterator $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $special $via $x $y NONE
-          foreach box [expr {[dict exists $spots [$net getName]] ? [$via getBoxes] : {}}] {
-            if {[[$box getTechLayer] getType] eq "ROUTING"} {
-              cap_corners $special $net [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-                [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]
-            }
-          }
-        } else {
-          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-          cap_corners $special $net [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-        }
-        incr boxes
-      }
-    }
-    odb::dbWire_destroy $wire
-  }
-  $net setSpecial
-  incr held
-}
+lassign [hold_wires $changed cap_corners] held boxes
 puts "slice: $held nets held as special wiring, $boxes shapes, $capped corners capped"
 
 # Route with the layers and adjustment of the slice flow

@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-# B0 wiring splice
+# Wiring splice of an ECO route (the B0 slice, the top's respace stage)
 
 import argparse
 import re
 import sys
 
+# The level that the messages name
+LEVEL = "slice"
+
 
 def fail(message):
-    print(f"slice: FAIL {message}")
+    print(f"{LEVEL}: FAIL {message}")
     sys.exit(1)
 
 
@@ -65,13 +68,16 @@ def replace_section(lines, name, found, order):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Splice the routed B0 nets into the rewired slice DEF")
-    parser.add_argument("--eco", required=True, help="rewired DEF, changed nets without wires")
+    parser = argparse.ArgumentParser(description="Splice the nets of a routing session into the DEF that it started from")
+    parser.add_argument("--eco", required=True, help="DEF that the routing session read, changed nets without wires")
     parser.add_argument("--routed", required=True, help="DEF of the routing session")
     parser.add_argument("--changed", required=True, help="list of changed nets")
-    parser.add_argument("--a0", required=True, help="A0 DEF, to check that nothing else moved")
+    parser.add_argument("--a0", required=True, help="DEF before the change (A0), to check that nothing else moved")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--level", default="slice", help="level named in the messages")
     args = parser.parse_args()
+    global LEVEL
+    LEVEL = args.level
 
     eco = read_def(args.eco)
     routed = read_def(args.routed)
@@ -88,12 +94,12 @@ def main():
         eco_bounds = section(eco, name)
         a0_bounds = section(a0, name)
         if (eco_bounds is None) != (a0_bounds is None):
-            fail(f"section {name} is in only one of A0 and the ECO")
+            fail(f"section {name} is in only one of the base and the ECO")
         if eco_bounds is None:
             continue
         if eco[eco_bounds[0]:eco_bounds[1] + 1] != a0[a0_bounds[0]:a0_bounds[1] + 1]:
-            fail(f"section {name} differs from A0")
-        print(f"slice: {name} equal to A0, {eco[eco_bounds[0]].split()[1]} entries")
+            fail(f"section {name} differs from the base")
+        print(f"{LEVEL}: {name} equal to the base, {eco[eco_bounds[0]].split()[1]} entries")
 
     # Take the routed vias that the ECO lacks
     eco_vias, via_order = entries(eco, section(eco, "VIAS"))
@@ -106,7 +112,7 @@ def main():
             added += 1
         elif eco_vias[name] != routed_vias[name]:
             fail(f"via {name} differs between the two sessions")
-    print(f"slice: {len(via_order)} vias, {added} added by the ECO route")
+    print(f"{LEVEL}: {len(via_order)} vias, {added} added by the ECO route")
 
     # Splice the changed nets and check the held ones against A0
     eco_nets, net_order = entries(eco, section(eco, "NETS"))
@@ -129,17 +135,17 @@ def main():
     held = [name for name in net_order if name not in changed]
     moved = [name for name in held if eco_nets[name] != a0_nets.get(name)]
     if moved:
-        fail(f"{len(moved)} held nets differ from A0, first {moved[0]}")
+        fail(f"{len(moved)} held nets differ from the base, first {moved[0]}")
     gone = sorted(set(a0_nets) - set(eco_nets))
     if gone:
-        fail(f"{len(gone)} A0 nets are missing, first {gone[0]}")
-    print(f"slice: {len(held)} nets held equal to A0, {len(changed)} changed nets spliced")
+        fail(f"{len(gone)} nets of the base are missing, first {gone[0]}")
+    print(f"{LEVEL}: {len(held)} nets held equal to the base, {len(changed)} changed nets spliced")
 
     out = replace_section(eco, "VIAS", eco_vias, via_order)
     out = replace_section(out, "NETS", eco_nets, net_order)
     with open(args.out, "w") as stream:
         stream.write("\n".join(out))
-    print(f"slice: wrote {args.out}")
+    print(f"{LEVEL}: wrote {args.out}")
 
 
 if __name__ == "__main__":

@@ -302,8 +302,10 @@ proc check_top_layers {stage} {
   }
 }
 
-# Fill every row (see route.tcl), and write the final database and DEF
-proc fill_and_write_final {} {
+# Fill every row (see route.tcl), and write the database and DEF under a
+# name: final for the balance stage, filled for the ECO stage, whose routes
+# the respace stage finishes
+proc fill_and_write_final {{name final}} {
   set fillers {}
   foreach flavour {L R SL} {
     lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
@@ -312,7 +314,7 @@ proc fill_and_write_final {} {
   check_placement -verbose
   global_connect
   puts "top: rows filled"
-  write_top final
-  write_def $::env(TOP_BUILD)/final.def
-  puts "top: wrote final.def"
+  write_top $name
+  write_def $::env(TOP_BUILD)/$name.def
+  puts "top: wrote $name.def"
 }

@@ -198,10 +198,10 @@ puts "top: eco, $left markers left by the detailed route"
 
 check_top_layers eco
 write_top eco
-fill_and_write_final
+fill_and_write_final filled
 
-# Report on the extracted final routes
-extract_top final
+# Report on the extracted routes, which the respace stage reads
+extract_top filled
 read_top_constraints
 set_propagated_clock [all_clocks]
 report_step "after, extracted"

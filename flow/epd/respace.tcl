@@ -1,0 +1,205 @@
+# Top respace stage, first session: pick the nets over the slew target
+#
+# The ECO stage routes the whole top again from its guides, so the detailed
+# router gives every hop new tracks. In top-07 the 64 hops that it spaced
+# came out at 22 to 35 fF, but three hops without the rule gained a
+# neighbour at the minimum spacing on either side over their whole length:
+# net3745 went from 23.5 to 59.1 fF and from 129 to 394 ps of far-end slew,
+# on the same resistance (2.95 kOhm). Which hop loses its free tracks is
+# settled only by the detailed route, so no threshold on the slews before
+# it can pick them. This stage works on the ECO stage's extracted routes
+# instead, and the next session routes the nets that it changes again with
+# every other wire held, so that no other net moves:
+# - a hop over the target gets double spacing on M7, where it runs over the
+#   slice;
+# - any other net over the limit gets a buffer at the corner of its
+#   driver-to-load L. Double spacing did not fit the strip: five strip nets
+#   given it on M3 to M7 kept 68 markers through the router's iterations
+#   (runs/top-08.rst). The one such net of top-07, net415 (328.2 ps), runs
+#   92 um up the elbow and 64 um along the strip between two BUFx16f.
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] closure.tcl]
+set build $::env(TOP_BUILD)
+read_top_corners filled
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/filled.spef
+}
+read_top_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The limit of the constraints, and the hops' target 20 ps below it, so
+# that a hop near the limit is spaced as well
+set slew_limit 320.0
+set target 300.0
+
+# Each signal net's worst load slew
+# A tie cell's net carries a constant, which the slew limit does not judge:
+# the spares' tie nets read 1,354 and 1,011 ps in top-07, where sign-off and
+# report_check_types count no pin of theirs.
+set hops [dict create]
+foreach net [find_hops] {
+  dict set hops [$net getName] 1
+}
+set spaced {}
+set buffered {}
+set over_limit 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {$tied} continue
+  set slew [net_load_slew $net]
+  if {$slew > $slew_limit} {
+    incr over_limit
+  }
+  if {[dict exists $hops [$net getName]]} {
+    if {$slew > $target} {
+      lappend spaced [list $net $slew]
+    }
+  } elseif {$slew > $slew_limit} {
+    lappend buffered [list $net $slew]
+  }
+}
+puts [format "top: respace, %d signal nets over the %.0f ps limit: %d hops over the %.0f ps target to space, %d other nets to buffer" \
+  $over_limit $slew_limit [llength $spaced] $target [llength $buffered]]
+
+# The driver of a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "net [$net getName] has no driving cell"
+}
+
+set reroute {}
+
+# Space the hops
+if {[llength $spaced]} {
+  if {[$block findNonDefaultRule respace] eq "NULL"} {
+    create_ndr -name respace -spacing {M7 *2}
+  }
+}
+foreach item [lsort -real -decreasing -index 1 $spaced] {
+  lassign $item net slew
+  set old [$net getNonDefaultRule]
+  set old [expr {$old eq "NULL" ? "no rule" : "rule [$old getName]"}]
+  set driver [[driver_of $net] getInst]
+  puts [format "top: respace, hop %s %.1f ps, %s, driven by %s (%s), spaced" [$net getName] $slew $old \
+    [$driver getName] [[$driver getMaster] getName]]
+  assign_ndr -ndr respace -net [$net getName]
+  lappend reroute [$net getName]
+}
+
+# Buffer the others at the corner of the L from the driver to the load,
+# the corner that lies outside the slices and splits the L more evenly
+set slices [lmap inst [dict values [find_slices]] {$inst getBBox}]
+proc inside_slice {x y} {
+  foreach box $::slices {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set masters_before [snapshot_masters]
+set count 0
+set buffers {}
+foreach item [lsort -real -decreasing -index 1 $buffered] {
+  lassign $item net slew
+  set driver [driver_of $net]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+    error "net [$net getName] ([format %.1f $slew] ps) has [llength $loads] loads and [llength [$net getBTerms]] ports: only a net from one cell to one cell is buffered here"
+  }
+  set load [lindex $loads 0]
+  set box [[$driver getInst] getBBox]
+  set xd [expr {([$box xMin] + [$box xMax]) / 2}]
+  set yd [expr {([$box yMin] + [$box yMax]) / 2}]
+  set box [[$load getInst] getBBox]
+  set xl [expr {([$box xMin] + [$box xMax]) / 2}]
+  set yl [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach corner [list [list $xd $yl] [list $xl $yd]] {
+    lassign $corner x y
+    if {[inside_slice $x $y]} continue
+    set first [expr {abs($x - $xd) + abs($y - $yd)}]
+    set second [expr {abs($x - $xl) + abs($y - $yl)}]
+    set balance [expr {abs($first - $second)}]
+    if {$best eq "" || $balance < [lindex $best 2]} {
+      set best [list $x $y $balance]
+    }
+  }
+  if {$best eq ""} {
+    error "net [$net getName]: both corners of its L lie over a slice"
+  }
+  lassign $best x y
+  set master [[[$driver getInst] getMaster] getName]
+  set name respace_buffer_$count
+  set load_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net [$net getName] -load_pins [get_pins $load_pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name respace_net_$count
+  # The buffer and its net take the names given as prefixes
+  set new_net [$load getNet]
+  set buffer [[driver_of $new_net] getInst]
+  lappend buffers $buffer
+  puts [format "top: respace, net %s %.1f ps from %s to %s, %s %s put at (%.2f, %.2f), the load now on %s" \
+    [$net getName] $slew [[$driver getInst] getName] $load_pin [$buffer getName] $master \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$new_net getName]]
+  lappend reroute [$net getName] [$new_net getName]
+  incr count
+}
+
+# Legalize the new buffers among the fixed rest, and fill again
+if {$count} {
+  remove_fillers
+  legalize_changed $masters_before
+  set fillers {}
+  foreach flavour {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+  foreach inst $buffers {
+    puts "top: respace, [$inst getName] legalized at [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]"
+  }
+}
+
+set stream [open $build/respace_nets.txt w]
+foreach name $reroute {
+  unroute_net $name
+  puts $stream $name
+}
+close $stream
+
+# DEF carries no dont_touch, which the spare gates keep (check_spares.tcl):
+# list the marked cells and nets for the session that builds the final
+# database from DEF
+set stream [open $build/respace_dont_touch.txt w]
+set marked 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $stream "inst [$inst getName]"
+    incr marked
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $stream "net [$net getName]"
+    incr marked
+  }
+}
+close $stream
+puts "top: respace, $marked dont_touch cells and nets listed"
+write_def $build/respace.def
+puts "top: respace, wrote respace.def with [llength $reroute] nets to route"

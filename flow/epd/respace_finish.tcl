@@ -1,0 +1,55 @@
+# Top respace stage, third session: the final database from the spliced DEF
+#
+# Checks placement, routing and antennas, and the rules around the rerouted
+# nets with every net regular again: the router keeps the plain spacing to
+# special wiring but not every corner rule (flow/b0/route.tcl).
+
+set build $::env(TOP_BUILD)
+set reports $build/reports
+
+source [file join [file dirname [info script]] .. scripts held_route.tcl]
+read_kit_lefs [list $::env(SLICE_VIEWS)/epd_slice.lef]
+read_def $build/respaced.def
+set block [ord::get_db_block]
+puts "top: respace, read respaced.def, [llength [$block getInsts]] instances"
+
+# The dont_touch marks that DEF leaves out
+set marked 0
+foreach line [split [string trim [exec cat $build/respace_dont_touch.txt]] "\n"] {
+  if {$line eq ""} continue
+  # Names hold backslashes, which a list would read as escapes
+  set kind [string range $line 0 [expr {[string first " " $line] - 1}]]
+  set name [string range $line [expr {[string first " " $line] + 1}] end]
+  set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+  if {$object eq "NULL"} {
+    error "dont_touch $kind $name is not in respaced.def"
+  }
+  $object setDoNotTouch 1
+  incr marked
+}
+puts "top: respace, $marked cells and nets marked dont_touch again"
+
+check_placement -verbose
+if {![design_is_routed]} {
+  error "the respaced top has unrouted nets"
+}
+set count [check_antennas -report_file $reports/respace_antennas.txt]
+if {![string is integer -strict $count] || $count > 0} {
+  error "antenna check gave '$count', not 0 nets"
+}
+puts "top: respace, placement legal, every net routed, antennas checked"
+
+# The rules around the rerouted nets
+set picked [split [string trim [exec cat $build/respace_nets.txt]] "\n"]
+foreach name $picked {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    error "rerouted net $name has no wires"
+  }
+}
+lassign [check_rules_around $picked $reports/respace_drc.rpt respace "top: respace,"] ours spots
+if {$ours} {
+  error "the rerouted nets break the rules"
+}
+write_db $build/final.odb
+file copy -force $build/respaced.def $build/final.def
+puts "top: respace, wrote final.odb and final.def"
