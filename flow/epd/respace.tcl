@@ -25,6 +25,8 @@ read_top_corners filled
 foreach corner {slow fast} {
   read_spef -corner $corner $build/filled.spef
 }
+# The port budgets follow the built tree
+set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] closure.tcl]
 set reports $::env(TOP_BUILD)/reports
 read_top_corners final
 extract_top final
+# The port budgets follow the built tree
+set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]
 report_corners "respace, after, extracted"
