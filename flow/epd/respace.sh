@@ -19,7 +19,7 @@ for file in filled.odb filled.def filled.spef synth.libs; do
 done
 rm -f "$build/final.odb" "$build/final.def" "$build/final.spef" \
   "$build/respace.def" "$build/respace_routed.def" "$build/respaced.def" "$build/respace_nets.txt" \
-  "$build/respace_dont_touch.txt"
+  "$build/respace_keep.txt"
 
 $openroad -threads "$threads" "$scripts/respace.tcl"
 if [ ! -f "$build/respace_nets.txt" ]; then

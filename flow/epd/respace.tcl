@@ -184,15 +184,25 @@ foreach name $reroute {
 }
 close $stream
 
-# DEF carries no dont_touch, which the spare gates keep (check_spares.tcl):
-# list the marked cells and nets for the session that builds the final
-# database from DEF
-set stream [open $build/respace_dont_touch.txt w]
+# DEF carries no dont_touch, which the spare gates keep (check_spares.tcl),
+# no LOCKED placement (the tap cells', which DEF writes FIRM), and no core
+# area, which a database built from it takes from the rows' bounding box
+# (for the L that ends at the top channel's rows, 217 um under the core's
+# top, and check_outline.tcl then found no elbow): list them for the session
+# that builds the final database from DEF
+set stream [open $build/respace_keep.txt w]
+set core [$block getCoreArea]
+puts $stream "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
 set marked 0
+set locked 0
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     puts $stream "inst [$inst getName]"
     incr marked
+  }
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    puts $stream "locked [$inst getName]"
+    incr locked
   }
 }
 foreach net [$block getNets] {
@@ -202,6 +212,6 @@ foreach net [$block getNets] {
   }
 }
 close $stream
-puts "top: respace, $marked dont_touch cells and nets listed"
+puts "top: respace, $marked dont_touch cells and nets and $locked locked cells listed"
 write_def $build/respace.def
 puts "top: respace, wrote respace.def with [llength $reroute] nets to route"

@@ -13,13 +13,30 @@ read_def $build/respaced.def
 set block [ord::get_db_block]
 puts "top: respace, read respaced.def, [llength [$block getInsts]] instances"
 
-# The dont_touch marks that DEF leaves out
+# The dont_touch marks, the locked cells and the core area that DEF leaves
+# out
 set marked 0
-foreach line [split [string trim [exec cat $build/respace_dont_touch.txt]] "\n"] {
+set locked 0
+set core_set 0
+foreach line [split [string trim [exec cat $build/respace_keep.txt]] "\n"] {
   if {$line eq ""} continue
+  if {[regexp {^core (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> x0 y0 x1 y1]} {
+    $block setCoreArea [odb::new_Rect $x0 $y0 $x1 $y1]
+    set core_set 1
+    continue
+  }
   # Names hold backslashes, which a list would read as escapes
   set kind [string range $line 0 [expr {[string first " " $line] - 1}]]
   set name [string range $line [expr {[string first " " $line] + 1}] end]
+  if {$kind eq "locked"} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "locked cell $name is not in respaced.def"
+    }
+    $inst setPlacementStatus LOCKED
+    incr locked
+    continue
+  }
   set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
   if {$object eq "NULL"} {
     error "dont_touch $kind $name is not in respaced.def"
@@ -27,7 +44,11 @@ foreach line [split [string trim [exec cat $build/respace_dont_touch.txt]] "\n"]
   $object setDoNotTouch 1
   incr marked
 }
-puts "top: respace, $marked cells and nets marked dont_touch again"
+if {!$core_set} {
+  error "respace_keep.txt gives no core area"
+}
+set core [$block getCoreArea]
+puts "top: respace, $marked cells and nets marked dont_touch and $locked cells locked again, core area ([$core xMin], [$core yMin]) to ([$core xMax], [$core yMax]) as in filled.odb"
 
 check_placement -verbose
 if {![design_is_routed]} {
