@@ -15,12 +15,12 @@ A0's. Both steppings have the same pins, outline, abstracts, clocks and
 power grid, so everything below holds for both unless a section says
 otherwise.
 
-Both steppings of the slice are signed off. The top of either stepping is
-routed with a GDS and passes its sign-off but for the slew limit at the far
-ends of four nets, three of them hops over the west slices (run record
-top-07; release 1.0 also missed hold and left one M4 marker). The hand-off
-views below are still those of release 1.0; the top's figures may change
-when it closes.
+Both steppings of the slice are signed off. The top of either stepping
+passes its sign-off in run record top-08, which was built stage by stage,
+not yet by one clean run of the flow; release 1.0's top missed hold and the
+slew limit and left one M4 marker. The hand-off views below were written
+from top-08's tops; the top's figures may still change when the clean run
+rebuilds it.
 
 Pins
 ----
@@ -352,8 +352,6 @@ These figures rest on models that are not sign-off quality:
 * The top is timed against the slice's abstract and timing views. Flat
   timing on the top's sign-off netlist and SPEF of release 1.0 read setup
   -16.9 ps at SS on ``hyper_valid``, which the views do not show, and hold
-  -34.8 ps at FF; on top-07's it passes in both modes (setup +19.6 ps at SS,
+  -34.8 ps at FF; on top-08's it passes in both modes (setup +20.2 ps at SS,
   hold +12.2 ps at FF).
-* The top's hand-off views are release 1.0's and inherit its open hold and
-  slew checks; top-07's have not been written.
 

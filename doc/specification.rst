@@ -472,7 +472,9 @@ ports' retiming registers get theirs from the stage itself, since the
 resizer puts no cell on a net that a port drives), and routes the top again
 from its guides, as the balance stage does: a detailed route that kept the
 other wires began with hundreds of thousands of markers (runs/top-06-eco.rst).
-It adds no buffer to the trunk or the chains.
+It adds no buffer to the trunk or the chains. The respace stage then routes
+the few nets that the ECO stage's routes leave over the slew target again,
+among held wires (see the data hops below).
 SRAM clock pins hang on the register tree rather than on a separate macro
 tree. The ``apb_pclk`` tree stays in the elbow.
 
@@ -810,6 +812,21 @@ top's extracted routes is over 300 ps, and keeps the rule through its
 global route. On 66 hops the global router took it without dropping a rule;
 top-06's balance stage, with the rule on M6 and M7 for 120 hops, lost it on
 41 of them, which then shorted in detailed routing (runs/top-07.rst).
+
+Since the ECO stage routes the whole top again, the detailed router gives
+every hop new tracks, and a hop without the rule can end between two
+neighbours at the minimum spacing over its whole length: in top-07 three
+such hops went from 23 to 49-59 fF and over the slew limit (net3745 from
+129 to 394 ps). The respace stage after the ECO stage therefore reads the
+ECO stage's extracted routes, gives double spacing on M7 to every hop still
+over 300 ps and a buffer, at the corner of its driver-to-load L, to any
+other net over the limit, and routes only those nets again, with every other
+wire held as special wiring (``flow/epd/respace*.tcl``, with the B0 slice
+ECO's ``flow/scripts/held_route.tcl``). On top-07's routes it spaced six hops
+(21.7 to 28.1 fF afterwards, worst 182.9 ps) and buffered one strip net of
+156 um (328.2 to 76.7 ps), and setup and hold stayed as they were
+(runs/top-08.rst). Double spacing on M3 to M7 for five strip nets did not
+fit among the held wires of the strip: the router kept 68 markers.
 
 Power grid and IR drop
 ----------------------

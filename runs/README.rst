@@ -160,3 +160,13 @@ this file.
      - 0 (in 1,300 of 6,498 windows); 0 routing markers; LVS clean
      - 4,461
      - top-07.rst
+   * - top-08
+     - epd
+     - respace stage on top-07's ECO routes, GDS, signoff run (SIGNOFF PASS)
+     - +19.6 (signoff)
+     - 0
+     - +15.7 (FF, signoff)
+     - 0 (8 nets rerouted among held wires)
+     - 0 (in 1,300 of 6,498 windows); 0 routing markers; LVS clean
+     - 4,461
+     - top-08.rst

@@ -2,29 +2,29 @@
 
 The Antisana-EPD is the attention entropy-parameter decoder of a learned-image decoder chip. For each position it gives the range decoder a mean and a scale index for all 128 latent channels, computed by an attention context model over a causal window of already decoded latents. It is built in ASAP7 at 1.125 GHz as eight identical hardened slices of 16 channels in an L-shaped top, and a metal-only B0 respin carries the two v1.1 model changes.
 
-<img src="doc/pictures/epd_top07.png" alt="Top of top-07, M7 in cyan over the west slices" width="200">
+<img src="doc/pictures/epd_top08.png" alt="Top of top-08, M7 in cyan over the west slices" width="200">
 
-**Not signed off at the top.** Both slices are signed off (A0 `epd_slice` and B0 `epd_slice_b0`, SIGNOFF PASS, release 1.0). The top of closure run top-07 (runs/top-07.rst; flow at commit `149a48e`, on the reroute stage of top-06) passes setup and hold at every mode and corner, port skew, IR drop, routing, DRC (in 1,300 windows), LVS, equivalence, the gate-level simulation and its goals, and flat timing across both levels passes in both modes; its one open row is the slew limit at the far ends of four nets, three of them data hops over the west slices (worst 393.8 ps against 320 ps). The A0 top's sign-off ends in SIGNOFF OPEN (27 passed; open: electrical), the B0 top's in SIGNOFF OPEN (28 passed; open: electrical; the B0 top keeps every A0 cell and wire, `frozen` and its goals pass, and its base-layer XOR against A0 is clean). The row that stays open is in `signoff/pending`. Release 1.0 is commit `67ce234` (tag `release-1.0`; runs/release-1.0.rst); its top missed hold by 34.5 ps and the slew limit on 61 pins, and left one M4 marker.
+**Signed off at both levels, by hand; not yet from one clean run.** Both slices are signed off (A0 `epd_slice` and B0 `epd_slice_b0`, SIGNOFF PASS, release 1.0). The top of closure run top-08 (runs/top-08.rst) is top-07's routed top (flow at `149a48e`, on the reroute stage of top-06) taken through the new respace stage (flow at `fc18a0a`), which reroutes the six hops and the strip net that top-07 left near or over the slew limit among held wires. Its sign-off ends in SIGNOFF PASS epd (28 passed), and the B0 top's in SIGNOFF PASS epd_b0 (29 passed: the B0 top keeps every A0 cell and wire, `frozen` and its goals pass, and its base-layer XOR against A0 is clean); flat timing across both levels passes in both modes at both steppings, and the project's checks, the scan shift and the four-state reset simulation pass on it. These tops were built stage by stage in a release folder, not by one `make signoff` from a clean checkout, and they have not been given `signoff run --release`: issue 9's and 10's clean run is still open (see Open below). `signoff/pending` is empty. Release 1.0 is commit `67ce234` (tag `release-1.0`; runs/release-1.0.rst); its top missed hold by 34.5 ps and the slew limit on 61 pins, and left one M4 marker.
 
 ## Targets
 
-The slice columns come from the clean run of release 1.0 (flow and configurations at commit `67ce234`). The top columns come from closure run top-07 (runs/top-07.rst): its sign-off runs with the configurations and pending rows of commit `03c2ac2` on the build of the flow at `149a48e` (the stages up to the reroute as in top-06, at `2b94ffe`). Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates. B0 differs from A0 only inside the slice, so its top shares A0's top figures except where a row gives its own.
+The slice columns come from the clean run of release 1.0 (flow and configurations at commit `67ce234`). The top columns come from closure run top-08 (runs/top-08.rst): its sign-off runs with the configurations of commit `fc18a0a` and an empty `signoff/pending`, on the build of the respace stage at `fc18a0a` from top-07's ECO stage (flow at `149a48e`; the stages up to the reroute as in top-06, at `2b94ffe`). Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates. B0 differs from A0 only inside the slice, so its top shares A0's top figures except where a row gives its own.
 
 | target | limit | A0 slice | A0 top | B0 slice | B0 top | run |
 |---|---|---|---|---|---|---|
 | throughput | `position_cycles * lanes <= 512` | 64 x 8 = 512 | | 64 x 8 = 512 | | bench `+test=workload` |
 | latency without contention | 240 cycles | 192 cycles, over full 28-slot windows and the reply-time sweep | | 192 | | bench `+test=latency` |
-| setup, every mode and corner | no negative slack | +39.0 ps (func SS) | +19.8 ps, every mode and corner passes | +39.1 ps | +19.8 ps | `signoff` slack |
+| setup, every mode and corner | no negative slack | +39.0 ps (func SS) | +19.6 ps, every mode and corner passes | +39.1 ps | +19.6 ps | `signoff` slack |
 | hold, every mode and corner | no negative slack | +12.2 ps (FF) | +15.7 ps, every mode and corner passes (88 hold cells before the scan-input retiming registers) | +12.2 ps | +15.7 ps | `signoff` slack |
-| flat timing across the levels | no negative slack; each slice's register arrival within the window of the specification | | PASS in func and shift: setup +19.6 ps (func SS), hold +12.2 ps (FF); every slice within its skew window (D -4.1 to +5.7 ps at SS, -0.2 to +10.0 ps at FF); core_clk clock-pin slew at most 149.8 ps | | PASS in func and shift: setup +19.6 ps (func SS), hold +12.2 ps (FF); every slice within its window, as A0 | `make flat-timing`, `make b0-flat-timing` |
+| flat timing across the levels | no negative slack; each slice's register arrival within the window of the specification | | PASS in func and shift: setup +20.2 ps (func SS), hold +12.2 ps (FF); every slice within its skew window (D -4.1 to +5.4 ps at SS, -0.4 to +10.0 ps at FF); core_clk spread 146.4 ps at SS, clock-pin slew at most 149.8 ps | | PASS in func and shift: setup +19.9 ps (func SS), hold +12.2 ps (FF); every slice within its window, as A0 | `make flat-timing`, `make b0-flat-timing` |
 | port skew, clock-pin slew | 5% of the period (44.4 ps); 60 ps | 12.2 ps | pass at every corner | pass | pass | `signoff` clocks |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | 4 pins over 320 ps at every corner (worst 393.8 ps at SS): three hops over `u_slice_0` without the spacing rule, and one net of the strip; 64 pins without the rule | pass | as A0 | `signoff` electrical |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | pass at every corner: the respace stage spaced six hops and buffered one strip net (worst hop 297.4 ps against 320 ps; 4 pins over in top-07) | pass | pass, as A0 | `signoff` electrical |
 | DRC, LVS | clean | 0, pass | 0 in the 1,300 of 6,498 windows that the deck ran on; LVS pass | 0, pass | 0 in 1,300 windows; LVS pass | `signoff` drc, lvs |
 | routing layers | M6 slice, M7 top | pass | pass: 0 nets above M7, 0 markers | pass | pass | `signoff` routing |
 | static IR drop | 2% slice, 1% top | 0.42% VDD, 0.49% VSS | pass (within 1% on both rails) | pass | | `signoff` ir |
 | rails strapped | no rail over 10.8 um without a cut to M3 | 5.4 um | 5.4 um | | | `scripts/check_rails.tcl` |
 | power on the workload (TT) | | 37.6 mW | 318.9 mW, the eight slices counted at 37.6 mW each | 37.6 mW | | `signoff` power |
-| cells | planned 28,000 a slice, 14,000 top | 47,934 synthesized | 4,461 um2 of logic cells routed | 0 added, removed, resized or moved | 0 added, removed or moved | `signoff` size, goals |
+| cells | planned 28,000 a slice, 14,000 top | 47,934 synthesized | 4,461.3 um2 of logic cells routed | 0 added, removed, resized or moved | 0 added, removed or moved | `signoff` size, goals |
 | SLVT share | at most 35% | 17.6% | 5.7% | | | `scripts/check_vt.tcl` |
 | outline | die_area_um2 goal | 109.51 x 215.19 um, 23,566 um2 (goal 23,570) | L of 564.6 x 1,139.7 um, 643,485 um2 bounding box (goal 643,500); 26 channels, widest 11.88 um | same | same | `signoff` goals, `scripts/check_outline.tcl` |
 | spare cells | 2-3% of cell area, cluster within 30 um | 2.09%, 25.1 um | 2.59% of 4,461 um2, 28.8 um, full mix with 88 spare flops on clock leaves and in chains | | | `scripts/check_spares.tcl` |
@@ -39,12 +39,12 @@ A0 has no clock gates. Every register with an enable is a plain flop with a feed
 
 ## Status
 
-Closed: the specification (doc/specification.rst, doc/interface.rst, doc/slice_schedule.rst), the integration notes (doc/integration.rst), the design-review table (doc/design_review.rst, with the B0 rows), the RTL of both levels, the reference model (model/) with its A0 and B0 cases (tests/cases/), the self-checking testbench (tb/), both steppings of the slice with SIGNOFF PASS, the B0 ECO (flow/b0/, 15 spare cells, every wire below and beside the changed nets held), the base-layer XOR at both levels, the hand-off of both steppings and levels (`make handoff`), and the project's own checks and flat timing, each seen to fail on a bad input (doc/verification.rst). At the top (top-07): setup and hold at every mode and corner, the clocks and port skew, routing within M7 without a marker, DRC, LVS, IR drop, equivalence and the gate-level simulation, flat timing in both modes, the project's checks (`checks-top`), the scan shift through 45 chains at four `apb_pclk` phases and the four-state reset simulation.
+Closed: the specification (doc/specification.rst, doc/interface.rst, doc/slice_schedule.rst), the integration notes (doc/integration.rst), the design-review table (doc/design_review.rst, with the B0 rows), the RTL of both levels, the reference model (model/) with its A0 and B0 cases (tests/cases/), the self-checking testbench (tb/), both steppings of the slice with SIGNOFF PASS, the B0 ECO (flow/b0/, 15 spare cells, every wire below and beside the changed nets held), the base-layer XOR at both levels, the hand-off of both steppings and levels (`make handoff`), and the project's own checks and flat timing, each seen to fail on a bad input (doc/verification.rst). At the top (top-08, by hand): SIGNOFF PASS at `epd` and `epd_b0`; setup and hold at every mode and corner, slew and capacitance at every corner, the clocks and port skew, routing within M7 without a marker, DRC, LVS, IR drop, equivalence and the gate-level simulation, flat timing in both modes at both steppings, the project's checks (`checks-top`), the scan shift through 45 chains at four `apb_pclk` phases and the four-state reset simulation. The hand-off views of both steppings and levels were written from top-08's tops (`make handoff` in the release folder, 36 files).
 
-Open (the row is in `signoff/pending`):
+Open (`signoff/pending` is empty):
 
-- The slew limit at the top: 4 pins over 320 ps at every corner in top-07 (worst 393.8 ps at SS). Three are data hops over `u_slice_0` that had no rule: the ECO stage gives double spacing on M7 to the 64 hops over 300 ps on the balanced top's extraction, which takes the pins over the limit from 64 to 4, but the hops left between the spaced ones gained neighbours in the new route. The fourth, `wire414/A` (328.2 ps), is a net of the strip. A hop's capacitance is mostly coupling (57.2 of the worst hop's 64.7 fF), no repeater can stand over a slice, and double width is not legal on M7. The rule at 270 ps (121 hops) went through the global router without a dropped rule and was stopped in its detailed route's second pass to keep the sign-off runs within memory.
-- The top has not been given `signoff run --release`, since it has an open row, and its hand-off views (`make handoff`) are still release 1.0's.
+- One `make signoff` from a clean checkout with an empty `build/` (issues 9 and 10). The top-08 results come from top-07's stages, run by hand in a release folder, with the respace stage and the sign-offs after them; the flow at `fc18a0a` (with the respace stage in `make epd`) has not run end to end. A clean run started at `bfd9088` built the A0 slice and signed it off (SIGNOFF PASS `epd_slice`) and reached the top's reroute stage; it was stopped to keep the top-08 sign-offs within the machine's memory.
+- `signoff run --release` on the tops, and release notes for them, which wait for that clean run.
 
 ## RTL freeze
 
@@ -70,7 +70,7 @@ make handoff        # GDS, LEF, Liberty per corner, netlists, SPEF and SDC of bo
 make checks-bad     # show that each of the project's own checks fails on a bad input
 ```
 
-Each flow stage is redone only when the content of its inputs or its command changes. The slice flow runs at 6 threads (`SLICE_THREADS`) and the top at 6 (`TOP_CORES`), except its balance and ECO stages, which route the whole top in detail, at 12 (`TOP_ROUTE_CORES`) and 8 (`TOP_ECO_CORES`); the placer and router repeat exactly only at a fixed count. The hand-off SDCs source the sign-off tool's `sdc.tcl` for `at_mean_arrival`.
+Each flow stage is redone only when the content of its inputs or its command changes. The slice flow runs at 6 threads (`SLICE_THREADS`) and the top at 6 (`TOP_CORES`), except its balance and ECO stages, which route the whole top in detail, at 12 (`TOP_ROUTE_CORES`) and 8 (`TOP_ECO_CORES`), and the respace stage's route of a few nets among held wires, at 8 (`TOP_ECO_CORES`); the placer and router repeat exactly only at a fixed count. The hand-off SDCs source the sign-off tool's `sdc.tcl` for `at_mean_arrival`.
 
 `make ci` runs the model's self-checks, regenerates the test cases and compares them, runs the testbench through `signoff` at both levels, the coverage and mutant checks, the slice flow from a clean build through placement with its floorplan, constraint and early sign-off checks, and the top's synthesis with its early sign-off. It took about 15 minutes in a clean clone with an empty HOME.
 
