@@ -252,4 +252,4 @@ What was not done
 The picture is drawn from the respace stage's final GDS, with
 ``flow/scripts/layout_picture.py`` (``PICTURE_BUILD`` at that build,
 ``PICTURE_NAME=epd_top08 PICTURE_SCALE=1.5 PICTURE_DEPTH=2``). It differs
-from top-07's only in the eight rerouted nets.
+from top-07's only in the eight rerouted nets and the one buffer.
