@@ -15,12 +15,11 @@ A0's. Both steppings have the same pins, outline, abstracts, clocks and
 power grid, so everything below holds for both unless a section says
 otherwise.
 
-Both steppings of the slice are signed off. The top of either stepping
-passes its sign-off in run record top-08, which was built stage by stage,
-not yet by one clean run of the flow; release 1.0's top missed hold and the
-slew limit and left one M4 marker. The hand-off views below were written
-from top-08's tops; the top's figures may still change when the clean run
-rebuilds it.
+Both steppings are signed off at both levels in release 1.1 (run record
+release-1.1), built by one clean run of the flow; its top is the layout of
+run record top-08, built again exactly. Release 1.0 signed off the slices
+only: its top missed hold and the slew limit and left one M4 marker. The
+hand-off views below were written from release 1.1's build.
 
 Pins
 ----

@@ -170,3 +170,13 @@ this file.
      - 0 (in 1,300 of 6,498 windows); 0 routing markers; LVS clean
      - 4,461
      - top-08.rst
+   * - release-1.1
+     - epd_slice, epd, epd_slice_b0, epd_b0
+     - clean build of both steppings, signoff runs with --release (SIGNOFF PASS at all four)
+     - +19.6 (top, signoff); +39.0 (slice)
+     - 0
+     - +15.7 (top FF, signoff); +12.2 (slice FF)
+     - 0
+     - 0 (top, in 1,300 of 6,498 windows); 0 routing markers; LVS clean
+     - 4,461 (top), 7,328 (slice)
+     - release-1.1.rst

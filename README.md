@@ -4,11 +4,11 @@ The Antisana-EPD is the attention entropy-parameter decoder of a learned-image d
 
 <img src="doc/pictures/epd_top08.png" alt="Top of top-08, M7 in cyan over the west slices" width="200">
 
-**Signed off at both levels, by hand; not yet from one clean run.** Both slices are signed off (A0 `epd_slice` and B0 `epd_slice_b0`, SIGNOFF PASS, release 1.0). The top of closure run top-08 (runs/top-08.rst) is top-07's routed top (flow at `149a48e`, on the reroute stage of top-06) taken through the new respace stage (flow at `fc18a0a`), which reroutes the six hops and the strip net that top-07 left near or over the slew limit among held wires. Its sign-off ends in SIGNOFF PASS epd (28 passed), and the B0 top's in SIGNOFF PASS epd_b0 (29 passed: the B0 top keeps every A0 cell and wire, `frozen` and its goals pass, and its base-layer XOR against A0 is clean); flat timing across both levels passes in both modes at both steppings, and the project's checks, the scan shift and the four-state reset simulation pass on it. These tops were built stage by stage in a release folder, not by one `make signoff` from a clean checkout, and they have not been given `signoff run --release`: issue 9's and 10's clean run is still open (see Open below). `signoff/pending` is empty. Release 1.0 is commit `67ce234` (tag `release-1.0`; runs/release-1.0.rst); its top missed hold by 34.5 ps and the slew limit on 61 pins, and left one M4 marker.
+**Signed off at both levels, from one clean run: release 1.1 is commit `f6fba04` (tag `release-1.1`; runs/release-1.1.rst).** `make signoff SIGNOFF_FLAGS=--release` in a clean checkout, begun with an empty `build/`, built A0 and B0 at both levels at `f6fba04` (the A0 slice and the top up to its route stage were built in that checkout in the session before, and kept because their content stamps matched), and each of its four sign-off runs is a `signoff run --release` of its configuration: SIGNOFF PASS at `epd_slice` (28 passed), `epd_slice_b0` (29), `epd` (29) and `epd_b0` (30), each with `record` passing against `runs/signoff.csv`. Flat timing of both steppings, the base-layer XORs at both levels, the B0 checks' bad inputs, `checks-slice`, `checks-top`, the scan shift and the four-state reset simulation all pass on that build (runs/release-1.1.rst says which ran inside the orchestrator and which by hand). The top it built is top-08's (runs/top-08.rst) cell for cell and wire for wire: the flow repeats exactly at its fixed thread counts. `signoff/pending` is empty. Release 1.0 (commit `67ce234`, tag `release-1.0`; runs/release-1.0.rst) signed off the slices only; its top missed hold by 34.5 ps and the slew limit on 61 pins, and left one M4 marker.
 
 ## Targets
 
-The slice columns come from the clean run of release 1.0 (flow and configurations at commit `67ce234`). The top columns come from closure run top-08 (runs/top-08.rst): its sign-off runs with the configurations of commit `fc18a0a` and an empty `signoff/pending`, on the build of the respace stage at `fc18a0a` from top-07's ECO stage (flow at `149a48e`; the stages up to the reroute as in top-06, at `2b94ffe`). Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates. B0 differs from A0 only inside the slice, so its top shares A0's top figures except where a row gives its own.
+The figures come from release 1.1 (runs/release-1.1.rst): the sign-off runs of `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of commit `f6fba04`. The slice columns equal release 1.0's, and the top columns equal top-08's (runs/top-08.rst), whose layout the release run built again exactly; where a row names a run of top-08, the release run printed the same figure. Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates. B0 differs from A0 only inside the slice, so its top shares A0's top figures except where a row gives its own.
 
 | target | limit | A0 slice | A0 top | B0 slice | B0 top | run |
 |---|---|---|---|---|---|---|
@@ -39,12 +39,14 @@ A0 has no clock gates. Every register with an enable is a plain flop with a feed
 
 ## Status
 
-Closed: the specification (doc/specification.rst, doc/interface.rst, doc/slice_schedule.rst), the integration notes (doc/integration.rst), the design-review table (doc/design_review.rst, with the B0 rows), the RTL of both levels, the reference model (model/) with its A0 and B0 cases (tests/cases/), the self-checking testbench (tb/), both steppings of the slice with SIGNOFF PASS, the B0 ECO (flow/b0/, 15 spare cells, every wire below and beside the changed nets held), the base-layer XOR at both levels, the hand-off of both steppings and levels (`make handoff`), and the project's own checks and flat timing, each seen to fail on a bad input (doc/verification.rst). At the top (top-08, by hand): SIGNOFF PASS at `epd` and `epd_b0`; setup and hold at every mode and corner, slew and capacitance at every corner, the clocks and port skew, routing within M7 without a marker, DRC, LVS, IR drop, equivalence and the gate-level simulation, flat timing in both modes at both steppings, the project's checks (`checks-top`), the scan shift through 45 chains at four `apb_pclk` phases and the four-state reset simulation. The hand-off views of both steppings and levels were written from top-08's tops (`make handoff` in the release folder, 36 files).
+Closed: the specification (doc/specification.rst, doc/interface.rst, doc/slice_schedule.rst), the integration notes (doc/integration.rst), the design-review table (doc/design_review.rst, with the B0 rows), the RTL of both levels, the reference model (model/) with its A0 and B0 cases (tests/cases/), the self-checking testbench (tb/), the B0 ECO (flow/b0/, 15 spare cells, every wire below and beside the changed nets held), and the project's own checks and flat timing, each seen to fail on a bad input (doc/verification.rst). Release 1.1 (runs/release-1.1.rst), from one clean `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS at `epd_slice`, `epd_slice_b0`, `epd` and `epd_b0`, with setup and hold at every mode and corner, slew and capacitance at every corner, the clocks and port skew, routing within M7 without a marker, DRC, LVS, IR drop, equivalence and the gate-level simulation at each; flat timing in both modes at both steppings, the base-layer XORs, the project's checks at both levels, the scan shift through 45 chains at four `apb_pclk` phases and the four-state reset simulation pass on the release build. The hand-off views of both steppings and levels were written from the release build (`make handoff HANDOFF_TARGETS=`, 36 files); their Liberty, LEF, netlists and SDCs equal top-08's byte for byte.
 
-Open (`signoff/pending` is empty):
+Open: nothing in `signoff/pending`, which is empty. Known limits, none of them a failing check:
 
-- One `make signoff` from a clean checkout with an empty `build/` (issues 9 and 10). The top-08 results come from top-07's stages, run by hand in a release folder, with the respace stage and the sign-offs after them; the flow at `fc18a0a` (with the respace stage in `make epd`) has not run end to end. A clean run started at `bfd9088` built the A0 slice and signed it off (SIGNOFF PASS `epd_slice`) and reached the top's reroute stage; it was stopped to keep the top-08 sign-offs within the machine's memory.
-- `signoff run --release` on the tops, and release notes for them, which wait for that clean run.
+- The respace stage buffers only a net from one cell to one cell, and stops with an error on any other net over the slew limit outside the hops; a hop whose route leaves no free M7 track for its spacing rule would end as a router marker, which also stops it.
+- The DRC deck runs on 1,300 of the top's 6,498 windows (the tool's draw); the rest of the top is not checked by it.
+- Every slack and power figure is an estimate on the typical-only SRAM Liberty.
+- A0 has no clock gates (see above); clock gating is a later job.
 
 ## RTL freeze
 
