@@ -1,8 +1,8 @@
 release-1.1: both steppings at both levels signed off from one clean build
 ==========================================================================
 
-This run builds A0 and B0 at both levels from a clean checkout of commit
-``f6fba04``, with an empty ``build/``, through one
+This run builds A0 and B0 at both levels in a clean checkout of commit
+``f6fba04``, whose ``build/`` began empty, through
 ``make signoff SIGNOFF_FLAGS=--release`` (``scripts/signoff_all.sh``), so
 that each of the four sign-off runs in it is a ``signoff run --release`` of
 its configuration (``epd_slice``, ``epd_slice_b0``, ``epd``, ``epd_b0``).
@@ -41,7 +41,12 @@ The orchestrator's lines (``build/logs/signoff``):
    signoff_all: b0-top ended at 09:37:11
    signoff_all: flat-timing started at 09:37:11
    signoff_all: flat-timing ended at 09:41:33
-   signoff_all: b0-flat-timing started at 09:41:33
+   signoff_all: b0-flat-timing ended at 09:46:23
+   (b0-xor, b0-top-xor, b0-checks-bad, checks-slice, checks-top and
+   scan-shift each started and ended in turn, without an error)
+   signoff_all: reset-x ended at 10:09:32
+   signoff_all: every step ended without an error
+   make signoff exit 0
 
 The A0 top's release run (``signoff run signoff/epd.toml -j 7 -D
 slice_views=... --release``), beside the B0 top's:
@@ -111,10 +116,12 @@ Flat timing and the project's checks
 ------------------------------------
 
 The orchestrator runs these one after the other once both tops' sign-offs
-have ended (its fourth step). To have them before the session's end, the
-same make targets and the same flat-timing script ran in the same checkout
-on the same build while the tops' DRC ran (``build/logs/hand``; flat timing
-into folders of its own). All passed:
+have ended (its fourth step, 09:37 to 10:09), and every one of them ended
+without an error. Ahead of it, so as to have them before the session's
+end, the same make targets and the same flat-timing script had also run in
+the same checkout on the same build while the tops' DRC ran
+(``build/logs/hand``; flat timing into folders of its own), with these
+lines:
 
 .. code-block:: text
 
@@ -170,6 +177,18 @@ stage's route and 8 for the ECO and respace stages' routes): reroute 04:31
 to 05:49 (detailed route 67 minutes), balance to 06:35 (42 minutes), ECO to
 07:52 (72 minutes), respace to 08:03 (10 minutes) and the GDS. Detailed
 routing peaked at 18.9 GB (balance).
+
+Hand-off
+--------
+
+``make handoff HANDOFF_TARGETS= HANDOFF_DIR=build/handoff`` in the clean
+checkout, on the release build (4 minutes, each top Liberty corner in a
+session of its own): 36 files, listed in its MANIFEST. Its Liberty at SS,
+TT and FF, LEFs, netlists and SDCs of both steppings and levels equal the
+files handed off from top-08 byte for byte; the SPEFs differ only in their
+``*DATE`` line. The GDS files were not compared with top-08's (their
+headers carry the time of writing); the DEF comparison above stands for
+the A0 top.
 
 What was not done
 -----------------
