@@ -42,13 +42,12 @@ write_top repair
 # they would hold the router for many minutes, so they are left out.
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
-# Keep M7 open over the slices
+# Route within M2 to M7, as every later stage does
 # When the top routing layer lies just above a macro's highest obstruction,
-# the global router blocks it over the whole macro too, and M7 over every
-# slice had no capacity. M8 becomes the top layer with all its tracks taken,
-# so nothing is routed on it and M7 keeps its tracks over the slices.
-set_routing_layers -signal M2-M8 -clock M4-M8
-set_global_routing_layer_adjustment M8 1.0
+# the global router blocks it over the whole macro too. The slice abstract
+# ends its obstructions at M5 (slice_views.tcl), so M7 keeps its tracks over
+# the slices with M7 as the top layer, and no range reaches M8.
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 global_route -allow_congestion -skip_large_fanout_nets 1000 -verbose \
   -congestion_report_file $::env(TOP_BUILD)/reports/congestion.rpt
