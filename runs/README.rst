@@ -180,3 +180,13 @@ this file.
      - 0 (top, in 1,300 of 6,498 windows); 0 routing markers; LVS clean
      - 4,461 (top), 7,328 (slice)
      - release-1.1.rst
+   * - top-09
+     - epd
+     - repair stage with every range within M7, and every stage after it to GDS; no signoff run (the final DEF is release 1.1's byte for byte); more DRC draws
+     - +18.5 (SS, flow's extraction, as release 1.1)
+     - 0
+     - +15.7 (FF, flow's extraction)
+     - 0
+     - 0 in further draws of the deck on release 1.1's GDS
+     - 4,461
+     - top-09.rst

@@ -4,7 +4,7 @@ The Antisana-EPD is the attention entropy-parameter decoder of a learned-image d
 
 <img src="doc/pictures/epd_top08.png" alt="Top of top-08, M7 in cyan over the west slices" width="200">
 
-**Signed off at both levels, from one clean run: release 1.1 is commit `f6fba04` (tag `release-1.1`; runs/release-1.1.rst).** `make signoff SIGNOFF_FLAGS=--release` in a clean checkout, begun with an empty `build/`, built A0 and B0 at both levels at `f6fba04` (the A0 slice and the top up to its route stage were built in that checkout in the session before, and kept because their content stamps matched), and each of its four sign-off runs is a `signoff run --release` of its configuration: SIGNOFF PASS at `epd_slice` (28 passed), `epd_slice_b0` (29), `epd` (29) and `epd_b0` (30), each with `record` passing against `runs/signoff.csv`. Flat timing of both steppings, the base-layer XORs at both levels, the B0 checks' bad inputs, `checks-slice`, `checks-top`, the scan shift and the four-state reset simulation all pass on that build, in the orchestrator's last step (`make signoff` exit 0). The top it built is top-08's (runs/top-08.rst) cell for cell and wire for wire: the flow repeats exactly at its fixed thread counts. `signoff/pending` is empty. Release 1.0 (commit `67ce234`, tag `release-1.0`; runs/release-1.0.rst) signed off the slices only; its top missed hold by 34.5 ps and the slew limit on 61 pins, and left one M4 marker.
+**Signed off at both levels, from one clean run: release 1.1 is commit `f6fba04` (tag `release-1.1`; runs/release-1.1.rst).** `make signoff SIGNOFF_FLAGS=--release` in a clean checkout, begun with an empty `build/`, built A0 and B0 at both levels at `f6fba04` (the A0 slice and the top up to its route stage were built in that checkout in the session before, and kept because their content stamps matched), and each of its four sign-off runs is a `signoff run --release` of its configuration: SIGNOFF PASS at `epd_slice` (28 passed), `epd_slice_b0` (29), `epd` (29) and `epd_b0` (30), each with `record` passing against `runs/signoff.csv`. Flat timing of both steppings, the base-layer XORs at both levels, the B0 checks' bad inputs, `checks-slice`, `checks-top`, the scan shift and the four-state reset simulation all pass on that build, in the orchestrator's last step (`make signoff` exit 0). The top it built is top-08's (runs/top-08.rst) cell for cell and wire for wire: the flow repeats exactly at its fixed thread counts. `signoff/pending` is empty. Since `eb26416` no router range of the flow reaches M8 (the repair stage's congestion measurement was the last); the top that the flow builds at that commit, from its repair stage on, is release 1.1's, its `final.def` byte for byte; of its sign-off, only `lvs` and `routing` were run again, on the GDS streamed again, and both pass (runs/top-09.rst). Release 1.0 (commit `67ce234`, tag `release-1.0`; runs/release-1.0.rst) signed off the slices only; its top missed hold by 34.5 ps and the slew limit on 61 pins, and left one M4 marker.
 
 ## Targets
 
@@ -19,7 +19,7 @@ The figures come from release 1.1 (runs/release-1.1.rst): the sign-off runs of `
 | flat timing across the levels | no negative slack; each slice's register arrival within the window of the specification | | PASS in func and shift: setup +20.2 ps (func SS), hold +12.2 ps (FF); every slice within its skew window (D -4.1 to +5.4 ps at SS, -0.4 to +10.0 ps at FF); core_clk spread 146.4 ps at SS, clock-pin slew at most 149.8 ps | | PASS in func and shift: setup +19.9 ps (func SS), hold +12.2 ps (FF); every slice within its window, as A0 | `make flat-timing`, `make b0-flat-timing` |
 | port skew, clock-pin slew | 5% of the period (44.4 ps); 60 ps | 12.2 ps | pass at every corner | pass | pass | `signoff` clocks |
 | slew, capacitance, fanout | Liberty and SDC limits | pass | pass at every corner: the respace stage spaced six hops and buffered one strip net (worst hop 297.4 ps against 320 ps; 4 pins over in top-07) | pass | pass, as A0 | `signoff` electrical |
-| DRC, LVS | clean | 0, pass | 0 in the 1,300 of 6,498 windows that the deck ran on; LVS pass | 0, pass | 0 in 1,300 windows; LVS pass | `signoff` drc, lvs |
+| DRC, LVS | clean | 0 (and 0 in five more draws, runs/top-09.rst), pass | 0 in the 1,300 of 6,498 windows that the deck ran on (and 0 in two more draws, runs/top-09.rst); LVS pass | 0, pass | 0 in 1,300 windows; LVS pass | `signoff` drc, lvs |
 | routing layers | M6 slice, M7 top | pass | pass: 0 nets above M7, 0 markers | pass | pass | `signoff` routing |
 | static IR drop | 2% slice, 1% top | 0.42% VDD, 0.49% VSS | pass (within 1% on both rails) | pass | | `signoff` ir |
 | rails strapped | no rail over 10.8 um without a cut to M3 | 5.4 um | 5.4 um | | | `scripts/check_rails.tcl` |
@@ -44,7 +44,7 @@ Closed: the specification (doc/specification.rst, doc/interface.rst, doc/slice_s
 Open: nothing in `signoff/pending`, which is empty. Known limits, none of them a failing check:
 
 - The respace stage buffers only a net from one cell to one cell, and stops with an error on any other net over the slew limit outside the hops; a hop whose route leaves no free M7 track for its spacing rule would end as a router marker, which also stops it.
-- The DRC deck runs on 1,300 of the top's 6,498 windows (the tool's draw); the rest of the top is not checked by it.
+- The DRC deck runs on a fifth of each die's 10 um windows (the tool's draw). Further draws (`--seed`) on release 1.1's GDS found no marker either: five more of 49 windows on the slice (about 119 of its 242 windows checked in all, counted from the window files) and two more of 1,300 on the top, the second of which failed its comparison of GDS and database because the flow wrote those files again while it ran (runs/top-09.rst); the windows that no draw took are not checked by it.
 - Every slack and power figure is an estimate on the typical-only SRAM Liberty.
 - A0 has no clock gates (see above); clock gating is a later job.
 
@@ -72,7 +72,7 @@ make handoff        # GDS, LEF, Liberty per corner, netlists, SPEF and SDC of bo
 make checks-bad     # show that each of the project's own checks fails on a bad input
 ```
 
-Each flow stage is redone only when the content of its inputs or its command changes. The slice flow runs at 6 threads (`SLICE_THREADS`) and the top at 6 (`TOP_CORES`), except its balance and ECO stages, which route the whole top in detail, at 12 (`TOP_ROUTE_CORES`) and 8 (`TOP_ECO_CORES`), and the respace stage's route of a few nets among held wires, at 8 (`TOP_ECO_CORES`); the placer and router repeat exactly only at a fixed count. The hand-off SDCs source the sign-off tool's `sdc.tcl` for `at_mean_arrival`.
+Each flow stage is redone only when the content of its inputs or its command changes. The slice flow runs at 6 threads (`SLICE_THREADS`) and the top at 6 (`TOP_CORES`), except its balance and ECO stages, which route the whole top in detail, at 12 (`TOP_ROUTE_CORES`) and 8 (`TOP_ECO_CORES`), and the respace stage's route of a few nets among held wires, at 8 (`TOP_ECO_CORES`); the placer and router repeat exactly only at a fixed count. Even so, the top's repair stage once gave four cells another orientation than the run of the session before on the same inputs; by the reroute stage they had the release's orientations again, and the final top was the same (runs/top-09.rst). The hand-off SDCs source the sign-off tool's `sdc.tcl` for `at_mean_arrival`.
 
 `make ci` runs the model's self-checks, regenerates the test cases and compares them, runs the testbench through `signoff` at both levels, the coverage and mutant checks, the slice flow from a clean build through placement with its floorplan, constraint and early sign-off checks, and the top's synthesis with its early sign-off. It took about 15 minutes in a clean clone with an empty HOME.
 
