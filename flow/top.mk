@@ -19,11 +19,12 @@ TOP_ENV = TOP_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 TOP_STAGE = $(TOP_ENV) $(TOP_SCRIPTS)/stage.sh
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_CORES)
-# The balance and ECO stages route the whole top in detail, each at its own
-# pinned thread count, since a run repeats only at a fixed one
+# The reroute, balance and ECO stages route the whole top in detail, at a
+# pinned thread count, since a run repeats only at a fixed one; 12 of the 15
+# cores, as nothing else runs beside them in a clean build by then
 TOP_ROUTE_CORES ?= 12
 TOP_ROUTE_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_CORES)
-TOP_ECO_CORES ?= 8
+TOP_ECO_CORES ?= 12
 TOP_ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_ECO_CORES)
 TOP_LOAD = $(TOP_SCRIPTS)/load.tcl $(TOP_SDC) $(TOP_BUILD)/synth.libs
 
@@ -80,7 +81,7 @@ epd-route: epd-cts
 # Route the top again: the long hops on M6 and M7, the clock balanced again
 epd-reroute: epd-route
 	@$(TOP_STAGE) reroute "$(TOP_BUILD)/route.stamp $(TOP_LOAD) $(TOP_SCRIPTS)/closure.tcl $(TOP_SCRIPTS)/reroute.tcl" \
-	  $(TOP_OPENROAD) $(TOP_SCRIPTS)/reroute.tcl
+	  $(TOP_ROUTE_OPENROAD) $(TOP_SCRIPTS)/reroute.tcl
 
 # Set the clock's delay chains on the extracted routes, route again and fill
 epd-balance: epd-reroute

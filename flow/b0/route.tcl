@@ -27,41 +27,10 @@ foreach name [split [string trim [exec cat $build/changed_nets.txt]] "\n"] {
 # close in an earlier attempt gets a 4 nm square cap in this session, which
 # keeps the changed wires clear of it. Capping every corner near the changed
 # nets instead left the router 50 violations at the spare pins.
-set dbu [$block getDbUnitsPerMicron]
-set cap [expr {round(0.002 * $dbu)}]
-set capped_layers {M2 M3 M4 M5 M6}
-
-set spots [dict create]
-if {[file exists $build/corner_spots.txt]} {
-  foreach line [split [string trim [exec cat $build/corner_spots.txt]] "\n"] {
-    set nets [lassign $line layer x0 y0 x1 y1]
-    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
-    foreach name $nets {
-      dict lappend spots $name [list $layer {*}$box]
-    }
-  }
-}
+set spots [read_corner_spots $build/corner_spots.txt]
 puts "slice: [dict size $spots] held nets with corners found too close in earlier attempts"
+set_corner_caps $spots {M2 M3 M4 M5 M6} 0.002
 
-# Cap the corners of a held box that touch a marker of its net
-proc cap_corners {special net layer x0 y0 x1 y1} {
-  if {[$layer getName] ni $::capped_layers || ![dict exists $::spots [$net getName]]} return
-  foreach spot [dict get $::spots [$net getName]] {
-    lassign $spot name sx0 sy0 sx1 sy1
-    if {$name ne [$layer getName]} continue
-    foreach x [list $x0 $x1] {
-      foreach y [list $y0 $y1] {
-        if {$x >= $sx0 - 1 && $x <= $sx1 + 1 && $y >= $sy0 - 1 && $y <= $sy1 + 1} {
-          odb::dbSBox_create $special $layer [expr {$x - $::cap}] [expr {$y - $::cap}] \
-            [expr {$x + $::cap}] [expr {$y + $::cap}] NONE
-          incr ::capped
-        }
-      }
-    }
-  }
-}
-
-set capped 0
 lassign [hold_wires $changed cap_corners] held boxes
 puts "slice: $held nets held as special wiring, $boxes shapes, $capped corners capped"
 

@@ -107,8 +107,10 @@ source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] stitch.tcl]
 
 # Legalize
+# No optimize_mirroring: on the same database it flipped another handful
+# of cells from one run or session to the next (runs/top-10.rst), and the
+# top must build the same from the same inputs.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_unstrapped_rows $unstrapped
 puts "top: detailed placement done"

@@ -21,8 +21,10 @@ repair_timing -setup -repair_tns 100
 puts "top: setup repaired"
 
 # Legalize
+# No optimize_mirroring: on the same database it flipped another handful
+# of cells from one run or session to the next (runs/top-10.rst), and the
+# top must build the same from the same inputs.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 puts "top: detailed placement done"
 

@@ -9,6 +9,7 @@ build=${TOP_BUILD:?}
 scripts=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
 threads=${RESPACE_THREADS:-4}
 route_threads=${RESPACE_ROUTE_THREADS:-8}
+attempts=${RESPACE_ATTEMPTS:-4}
 openroad="openroad -no_init -no_splash -exit"
 
 for file in filled.odb filled.def filled.spef synth.libs; do
@@ -19,7 +20,7 @@ for file in filled.odb filled.def filled.spef synth.libs; do
 done
 rm -f "$build/final.odb" "$build/final.def" "$build/final.spef" \
   "$build/respace.def" "$build/respace_routed.def" "$build/respaced.def" "$build/respace_nets.txt" \
-  "$build/respace_keep.txt"
+  "$build/respace_keep.txt" "$build/respace_spots.txt"
 
 $openroad -threads "$threads" "$scripts/respace.tcl"
 if [ ! -f "$build/respace_nets.txt" ]; then
@@ -27,12 +28,32 @@ if [ ! -f "$build/respace_nets.txt" ]; then
   exit 1
 fi
 if [ -s "$build/respace_nets.txt" ]; then
-  $openroad -threads "$route_threads" "$scripts/respace_route.tcl"
-  # The base is the first session's DEF, which differs from filled.def in
-  # the picked nets and in any buffer that it put in, with its fill
-  python3 "$scripts/../b0/splice.py" --level top --eco "$build/respace.def" --routed "$build/respace_routed.def" \
-    --changed "$build/respace_nets.txt" --a0 "$build/respace.def" --out "$build/respaced.def"
-  $openroad -threads "$threads" "$scripts/respace_finish.tcl"
+  # Route, splice and check, until the rerouted nets keep the rules
+  # The router keeps only the plain spacing to held wires, so a marker that
+  # the check finds next to a held corner caps that corner in the next
+  # attempt, as in the B0 slice ECO (flow/b0/eco.sh).
+  rm -f "$build/respace_spots.txt"
+  attempt=1
+  while true; do
+    echo "top: respace, route attempt $attempt of $attempts"
+    $openroad -threads "$route_threads" "$scripts/respace_route.tcl"
+    # The base is the first session's DEF, which differs from filled.def in
+    # the picked nets and in any buffer that it put in, with its fill
+    python3 "$scripts/../b0/splice.py" --level top --eco "$build/respace.def" --routed "$build/respace_routed.def" \
+      --changed "$build/respace_nets.txt" --a0 "$build/respace.def" --out "$build/respaced.def"
+    if $openroad -threads "$threads" "$scripts/respace_finish.tcl"; then
+      break
+    fi
+    if [ ! -s "$build/respace_spots.txt" ]; then
+      echo "top: respace, FAIL the final session stopped without corner spots"
+      exit 1
+    fi
+    if [ "$attempt" -ge "$attempts" ]; then
+      echo "top: respace, FAIL the rerouted nets broke the rules in $attempts attempts"
+      exit 1
+    fi
+    attempt=$((attempt + 1))
+  done
 else
   echo "top: respace, no net over the target, the ECO stage's routes are final"
   cp "$build/filled.odb" "$build/final.odb"

@@ -69,7 +69,17 @@ foreach name $picked {
 }
 lassign [check_rules_around $picked $reports/respace_drc.rpt respace "top: respace,"] ours spots
 if {$ours} {
-  error "the rerouted nets break the rules"
+  # A marker between rerouted nets alone has no held corner to cap
+  foreach spot $spots {
+    if {[llength $spot] < 6} {
+      error "a marker on [lindex $spot 0] lies between rerouted nets only, no held corner to cap"
+    }
+  }
+  # respace.sh routes again with these corners capped
+  set stream [open $build/respace_spots.txt a]
+  puts $stream [join $spots "\n"]
+  close $stream
+  error "the rerouted nets break the rules, spots kept for the next attempt"
 }
 write_db $build/final.odb
 file copy -force $build/respaced.def $build/final.def

@@ -25,8 +25,12 @@ foreach name [split [string trim [exec cat $build/respace_nets.txt]] "\n"] {
 }
 
 # Hold every other net as special wiring, shape for shape
-lassign [hold_wires $picked] held boxes
-puts "top: respace, $held nets held as special wiring, $boxes shapes"
+# A held corner that respace_finish.tcl found too close in an earlier
+# attempt gets a 4 nm square cap (flow/scripts/held_route.tcl)
+set spots [read_corner_spots $build/respace_spots.txt]
+set_corner_caps $spots {M2 M3 M4 M5 M6 M7} 0.002
+lassign [hold_wires $picked cap_corners] held boxes
+puts "top: respace, $held nets held as special wiring, $boxes shapes, [dict size $spots] held nets with corners found too close in earlier attempts, $::capped corners capped"
 
 # Route with the top's layers
 set_routing_layers -signal M2-M7 -clock M4-M7

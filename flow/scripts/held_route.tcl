@@ -20,6 +20,60 @@ proc read_kit_lefs {extra} {
   }
 }
 
+# Corners found too close in earlier attempts
+# The router keeps only the plain spacing to special wiring, not the corner
+# rules of M2 and up. check_rules_around returns, for each marker on a
+# changed net, its layer, its box in microns and the held nets in it; an
+# attempt that fails appends them to a file, one marker a line. The next
+# attempt reads them here and gives each held corner inside a marker a cap
+# (cap_corners), which keeps the changed wires clear of it.
+proc read_corner_spots {file} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set spots [dict create]
+  if {[file exists $file]} {
+    foreach line [split [string trim [exec cat $file]] "\n"] {
+      if {$line eq ""} continue
+      set nets [lassign $line layer x0 y0 x1 y1]
+      if {![llength $nets] || ![string is double -strict $y1]} {
+        error "corner spot line '$line' is not a layer, a box and held nets"
+      }
+      set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+      foreach name $nets {
+        dict lappend spots $name [list $layer {*}$box]
+      }
+    }
+  }
+  return $spots
+}
+
+# Set up cap_corners: the spots read by read_corner_spots, the layers whose
+# corners get caps, and the cap's half side in microns
+proc set_corner_caps {spots layers half_side} {
+  set ::corner_spots $spots
+  set ::capped_layers $layers
+  set ::cap [expr {round($half_side * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set ::capped 0
+}
+
+# A hold_wires callback: cap the corners of a held box that touch a marker of
+# its net, with a square of the cap's half side around each corner
+proc cap_corners {special net layer x0 y0 x1 y1} {
+  if {[$layer getName] ni $::capped_layers || ![dict exists $::corner_spots [$net getName]]} return
+  foreach spot [dict get $::corner_spots [$net getName]] {
+    lassign $spot name sx0 sy0 sx1 sy1
+    if {$name ne [$layer getName]} continue
+    foreach x [list $x0 $x1] {
+      foreach y [list $y0 $y1] {
+        if {$x >= $sx0 - 1 && $x <= $sx1 + 1 && $y >= $sy0 - 1 && $y <= $sy1 + 1} {
+          odb::dbSBox_create $special $layer [expr {$x - $::cap}] [expr {$y - $::cap}] \
+            [expr {$x + $::cap}] [expr {$y + $::cap}] NONE
+          incr ::capped
+        }
+      }
+    }
+  }
+}
+
 # Hold every net that is not in the dict changed as special wiring, segments
 # and vias alike; each held box on a routing layer goes to the callback, if
 # one is named, with the special wire, the net, the layer and the box.
