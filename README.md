@@ -4,7 +4,9 @@ The Antisana-EPD is the attention entropy-parameter decoder of a learned-image d
 
 <img src="doc/pictures/epd_top08.png" alt="Top of top-08, M7 in cyan over the west slices" width="200">
 
-**Signed off at both levels, from one clean run: release 1.1 is commit `f6fba04` (tag `release-1.1`; runs/release-1.1.rst).** `make signoff SIGNOFF_FLAGS=--release` in a clean checkout, begun with an empty `build/`, built A0 and B0 at both levels at `f6fba04` (the A0 slice and the top up to its route stage were built in that checkout in the session before, and kept because their content stamps matched), and each of its four sign-off runs is a `signoff run --release` of its configuration: SIGNOFF PASS at `epd_slice` (28 passed), `epd_slice_b0` (29), `epd` (29) and `epd_b0` (30), each with `record` passing against `runs/signoff.csv`. Flat timing of both steppings, the base-layer XORs at both levels, the B0 checks' bad inputs, `checks-slice`, `checks-top`, the scan shift and the four-state reset simulation all pass on that build, in the orchestrator's last step (`make signoff` exit 0). The top it built is top-08's (runs/top-08.rst) cell for cell and wire for wire: the flow repeats exactly at its fixed thread counts. `signoff/pending` is empty. Since `eb26416` no router range of the flow reaches M8 (the repair stage's congestion measurement was the last); the top that the flow builds at that commit, from its repair stage on, is release 1.1's, its `final.def` byte for byte; of its sign-off, only `lvs` and `routing` were run again, on the GDS streamed again, and both pass (runs/top-09.rst). Release 1.0 (commit `67ce234`, tag `release-1.0`; runs/release-1.0.rst) signed off the slices only; its top missed hold by 34.5 ps and the slew limit on 61 pins, and left one M4 marker.
+**Issue 19 is open: release 1.1 (commit `f6fba04`, tag `release-1.1`; runs/release-1.1.rst) is the last signed-off release, but its top does not rebuild from a clean checkout.** A clean `make signoff` at `bc73166` on another machine built both slices as the release did, figure for figure, but its top left the release's layout from the repair stage on, and its respace stage stopped on four rule markers between a spaced hop and a held neighbour. Here the top's place and repair stages mirrored a different handful of cells from run to run (`optimize_mirroring`: three repair runs on one database gave three results). Since `7134e98` the top flow mirrors no cell, and the respace stage routes again, up to four attempts, with each held corner that the rule check found too close capped, as the B0 slice ECO does; at that commit the place, repair, tree and route stages each gave the same database byte for byte when run twice. top-10 (runs/top-10.rst) builds the top at `7134e98` from an empty `build/epd`; it is under way, and until it is signed off the figures below are release 1.1's.
+
+Release 1.1: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout, begun with an empty `build/`, built A0 and B0 at both levels at `f6fba04` (the A0 slice and the top up to its route stage were built in that checkout in the session before, and kept because their content stamps matched), and each of its four sign-off runs is a `signoff run --release` of its configuration: SIGNOFF PASS at `epd_slice` (28 passed), `epd_slice_b0` (29), `epd` (29) and `epd_b0` (30), each with `record` passing against `runs/signoff.csv`. Flat timing of both steppings, the base-layer XORs at both levels, the B0 checks' bad inputs, `checks-slice`, `checks-top`, the scan shift and the four-state reset simulation all pass on that build, in the orchestrator's last step (`make signoff` exit 0). The top it built is top-08's (runs/top-08.rst) cell for cell and wire for wire, in the checkout where top-08 was built; issue 19 shows that this did not hold elsewhere. `signoff/pending` is empty. Since `eb26416` no router range of the flow reaches M8 (runs/top-09.rst). Release 1.0 (commit `67ce234`, tag `release-1.0`; runs/release-1.0.rst) signed off the slices only; its top missed hold by 34.5 ps and the slew limit on 61 pins, and left one M4 marker.
 
 ## Targets
 
@@ -43,8 +45,9 @@ Closed: the specification (doc/specification.rst, doc/interface.rst, doc/slice_s
 
 Open: nothing in `signoff/pending`, which is empty. Known limits, none of them a failing check:
 
-- The respace stage buffers only a net from one cell to one cell, and stops with an error on any other net over the slew limit outside the hops; a hop whose route leaves no free M7 track for its spacing rule would end as a router marker, which also stops it.
+- The respace stage buffers only a net from one cell to one cell, and stops with an error on any other net over the slew limit outside the hops; a hop whose route leaves no free M7 track for its spacing rule would end as a router marker, which also stops it. A rule marker between a rerouted net and a held one no longer stops it at once: it routes again with that held corner capped, up to four attempts (since `7134e98`); a marker between rerouted nets alone still stops it.
 - The DRC deck runs on a fifth of each die's 10 um windows (the tool's draw). Further draws (`--seed`) on release 1.1's GDS found no marker either: five more of 49 windows on the slice (about 119 of its 242 windows checked in all, counted from the window files) and two more of 1,300 on the top, the second of which failed its comparison of GDS and database because the flow wrote those files again while it ran (runs/top-09.rst); the windows that no draw took are not checked by it.
+- Of the top flow at `7134e98`, only the place, repair, tree and route stages were run twice and compared; the reroute, balance and ECO stages, an hour or more of detailed routing each, were not (runs/top-10.rst).
 - Every slack and power figure is an estimate on the typical-only SRAM Liberty.
 - A0 has no clock gates (see above); clock gating is a later job.
 
@@ -72,7 +75,7 @@ make handoff        # GDS, LEF, Liberty per corner, netlists, SPEF and SDC of bo
 make checks-bad     # show that each of the project's own checks fails on a bad input
 ```
 
-Each flow stage is redone only when the content of its inputs or its command changes. The slice flow runs at 6 threads (`SLICE_THREADS`) and the top at 6 (`TOP_CORES`), except its balance and ECO stages, which route the whole top in detail, at 12 (`TOP_ROUTE_CORES`) and 8 (`TOP_ECO_CORES`), and the respace stage's route of a few nets among held wires, at 8 (`TOP_ECO_CORES`); the placer and router repeat exactly only at a fixed count. Even so, the top's repair stage once gave four cells another orientation than the run of the session before on the same inputs; by the reroute stage they had the release's orientations again, and the final top was the same (runs/top-09.rst). The hand-off SDCs source the sign-off tool's `sdc.tcl` for `at_mean_arrival`.
+Each flow stage is redone only when the content of its inputs or its command changes. The slice flow runs at 6 threads (`SLICE_THREADS`) and the top at 6 (`TOP_CORES`), except the stages that route the whole top in detail, reroute and balance at 12 (`TOP_ROUTE_CORES`) and ECO at 12 (`TOP_ECO_CORES`), and the respace stage's route of a few nets among held wires, at 12 (`TOP_ECO_CORES`); the placer and router repeat exactly only at a fixed count. The top flow leaves `optimize_mirroring` out, since it flipped other cells from run to run on the same database (runs/top-10.rst); the slice flow still runs it, and no slice build has been seen to differ. The hand-off SDCs source the sign-off tool's `sdc.tcl` for `at_mean_arrival`.
 
 `make ci` runs the model's self-checks, regenerates the test cases and compares them, runs the testbench through `signoff` at both levels, the coverage and mutant checks, the slice flow from a clean build through placement with its floorplan, constraint and early sign-off checks, and the top's synthesis with its early sign-off. It took about 15 minutes in a clean clone with an empty HOME.
 
