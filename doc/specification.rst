@@ -826,7 +826,11 @@ ECO's ``flow/scripts/held_route.tcl``). On top-07's routes it spaced six hops
 (21.7 to 28.1 fF afterwards, worst 182.9 ps) and buffered one strip net of
 156 um (328.2 to 76.7 ps), and setup and hold stayed as they were
 (runs/top-08.rst). Double spacing on M3 to M7 for five strip nets did not
-fit among the held wires of the strip: the router kept 68 markers.
+fit among the held wires of the strip: the router kept 68 markers. The
+router keeps only the plain spacing to held wires, so the rule check after
+the splice can still find a marker at a held corner (four on M5 in issue
+19's build); the stage then routes the same nets again with a 4 nm cap on
+each such corner, up to four attempts, as the B0 slice ECO does.
 
 Power grid and IR drop
 ----------------------
