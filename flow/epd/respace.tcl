@@ -12,8 +12,8 @@
 # every other wire held, so that no other net moves:
 # - a hop over the target gets double spacing on M7, where it runs over the
 #   slice;
-# - any other net over the limit gets a buffer at the corner of its
-#   driver-to-load L. Double spacing did not fit the strip: five strip nets
+# - any other net over the limit gets a buffer for its loads over the
+#   limit, halfway along an L from its driver to them (below). Double spacing did not fit the strip: five strip nets
 #   given it on M3 to M7 kept 68 markers through the router's iterations
 #   (runs/top-08.rst). The one such net of top-07, net415 (328.2 ps), runs
 #   92 um up the elbow and 64 um along the strip between two BUFx16f.
@@ -101,8 +101,11 @@ foreach item [lsort -real -decreasing -index 1 $spaced] {
   lappend reroute [$net getName]
 }
 
-# Buffer the others at the corner of the L from the driver to the load,
-# the corner that lies outside the slices and splits the L more evenly
+# Buffer the others: a buffer drives the loads over the limit, and stands
+# halfway along an L from the driver to those loads' centre, on the L whose
+# halfway point lies outside the slices. The L's corner, used up to top-09,
+# lies at one end of a straight net: issue 19's build left a 90 um strip net
+# from a scan flop's QN (330.7 ps at its far load) that way.
 set slices [lmap inst [dict values [find_slices]] {$inst getBBox}]
 proc inside_slice {x y} {
   foreach box $::slices {
@@ -112,50 +115,89 @@ proc inside_slice {x y} {
   }
   return 0
 }
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# The point halfway along the L from (xd, yd) through (xc, yc) to (xl, yl)
+proc l_halfway {xd yd xc yc xl yl} {
+  set half [expr {(abs($xl - $xd) + abs($yl - $yd)) / 2.0}]
+  set first [expr {abs($xc - $xd) + abs($yc - $yd)}]
+  if {$half <= $first} {
+    set fraction [expr {$first > 0 ? $half / $first : 0.0}]
+    return [list [expr {round($xd + ($xc - $xd) * $fraction)}] [expr {round($yd + ($yc - $yd) * $fraction)}]]
+  }
+  set second [expr {abs($xl - $xc) + abs($yl - $yc)}]
+  set fraction [expr {$second > 0 ? ($half - $first) / $second : 0.0}]
+  return [list [expr {round($xc + ($xl - $xc) * $fraction)}] [expr {round($yc + ($yl - $yc) * $fraction)}]]
+}
+# A buffer of the driver's own master if it is one, else a BUFx4f of the
+# driver's threshold flavour
+proc buffer_master {driver} {
+  set master [[$driver getMaster] getName]
+  if {[string match BUF* $master]} {
+    return $master
+  }
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+    error "no threshold flavour in $master"
+  }
+  return BUFx4f_ASAP7_75t_$flavour
+}
 set masters_before [snapshot_masters]
 set count 0
 set buffers {}
 foreach item [lsort -real -decreasing -index 1 $buffered] {
   lassign $item net slew
   set driver [driver_of $net]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-  if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
-    error "net [$net getName] ([format %.1f $slew] ps) has [llength $loads] loads and [llength [$net getBTerms]] ports: only a net from one cell to one cell is buffered here"
+  if {[llength [$net getBTerms]]} {
+    error "net [$net getName] ([format %.1f $slew] ps) has a port: only a net between cells is buffered here"
   }
-  set load [lindex $loads 0]
-  set box [[$driver getInst] getBBox]
-  set xd [expr {([$box xMin] + [$box xMax]) / 2}]
-  set yd [expr {([$box yMin] + [$box yMax]) / 2}]
-  set box [[$load getInst] getBBox]
-  set xl [expr {([$box xMin] + [$box xMax]) / 2}]
-  set yl [expr {([$box yMin] + [$box yMax]) / 2}]
+  set far {}
+  set near 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[get_property [get_pins $pin] slew_max] > $slew_limit} {
+      lappend far $iterm
+    } else {
+      incr near
+    }
+  }
+  if {![llength $far]} {
+    error "net [$net getName] ([format %.1f $slew] ps) has no load over the limit"
+  }
+  lassign [centre_of [$driver getInst]] xd yd
+  set xl 0.0
+  set yl 0.0
+  foreach iterm $far {
+    lassign [centre_of [$iterm getInst]] x y
+    set xl [expr {$xl + $x / double([llength $far])}]
+    set yl [expr {$yl + $y / double([llength $far])}]
+  }
   set best ""
   foreach corner [list [list $xd $yl] [list $xl $yd]] {
-    lassign $corner x y
-    if {[inside_slice $x $y]} continue
-    set first [expr {abs($x - $xd) + abs($y - $yd)}]
-    set second [expr {abs($x - $xl) + abs($y - $yl)}]
-    set balance [expr {abs($first - $second)}]
-    if {$best eq "" || $balance < [lindex $best 2]} {
-      set best [list $x $y $balance]
+    lassign [l_halfway $xd $yd {*}$corner $xl $yl] x y
+    if {![inside_slice $x $y]} {
+      set best [list $x $y]
+      break
     }
   }
   if {$best eq ""} {
-    error "net [$net getName]: both corners of its L lie over a slice"
+    error "net [$net getName]: the halfway points of both Ls lie over a slice"
   }
   lassign $best x y
-  set master [[[$driver getInst] getMaster] getName]
+  set master [buffer_master [$driver getInst]]
   set name respace_buffer_$count
-  set load_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
-  insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net [$net getName] -load_pins [get_pins $load_pin] \
+  set load_pins [lmap iterm $far {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net [$net getName] -load_pins $load_pins \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name $name -net_name respace_net_$count
   # The buffer and its net take the names given as prefixes
-  set new_net [$load getNet]
+  set new_net [[lindex $far 0] getNet]
   set buffer [[driver_of $new_net] getInst]
   lappend buffers $buffer
-  puts [format "top: respace, net %s %.1f ps from %s to %s, %s %s put at (%.2f, %.2f), the load now on %s" \
-    [$net getName] $slew [[$driver getInst] getName] $load_pin [$buffer getName] $master \
+  puts [format "top: respace, net %s %.1f ps from %s, %d of its %d loads over the limit, %s %s put at (%.2f, %.2f), those loads now on %s" \
+    [$net getName] $slew [[$driver getInst] getName] [llength $far] [expr {[llength $far] + $near}] [$buffer getName] $master \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$new_net getName]]
   lappend reroute [$net getName] [$new_net getName]
   incr count
