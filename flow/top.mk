@@ -26,6 +26,9 @@ TOP_ROUTE_CORES ?= 12
 TOP_ROUTE_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_CORES)
 TOP_ECO_CORES ?= 12
 TOP_ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_ECO_CORES)
+# The respace stage's route of a few nets among held wires: its stubborn-tile
+# iterations took 45 GB at 12 threads in top-10
+TOP_RESPACE_CORES ?= 8
 TOP_LOAD = $(TOP_SCRIPTS)/load.tcl $(TOP_SDC) $(TOP_BUILD)/synth.libs
 
 .PHONY: epd epd-views epd-synth epd-floorplan epd-scan epd-pdn epd-place epd-repair epd-cts epd-route epd-reroute epd-balance epd-eco epd-respace epd-gds epd-picture
@@ -101,7 +104,7 @@ epd-respace: epd-eco
 	  $(TOP_SCRIPTS)/respace.tcl $(TOP_SCRIPTS)/respace_route.tcl $(TOP_SCRIPTS)/respace_finish.tcl \
 	  $(TOP_SCRIPTS)/respace_report.tcl $(TOP_ROOT)/flow/b0/splice.py $(TOP_ROOT)/flow/scripts/held_route.tcl \
 	  $(SLICE_VIEWS)/epd_slice.lef" \
-	  env RESPACE_THREADS=$(TOP_CORES) RESPACE_ROUTE_THREADS=$(TOP_ECO_CORES) bash $(TOP_SCRIPTS)/respace.sh
+	  env RESPACE_THREADS=$(TOP_CORES) RESPACE_ROUTE_THREADS=$(TOP_RESPACE_CORES) bash $(TOP_SCRIPTS)/respace.sh
 
 # The slice's GDS goes in whole, with its LEF for the stream's technology
 epd-gds: epd-respace

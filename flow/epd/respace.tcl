@@ -219,6 +219,66 @@ if {$count} {
   }
 }
 
+# Free the new buffers' pins
+# The second session holds every other net's wires, and a held M2 wire over
+# a new buffer's pins leaves the router no way in: in top-10 the buffer of
+# _03155_ kept two M2 shorts through 24 iterations. Every signal net with a
+# wire or via on M1 to M3 within a micron of a new buffer is routed again
+# with the picked nets. A clock net there stays held, since routing it
+# again would move the tree's delays.
+set freed {}
+if {[llength $buffers]} {
+  set boxes {}
+  foreach inst $buffers {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
+      [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}] [$inst getName]]
+  }
+  set low {M1 M2 M3}
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set iterator [odb::new_dbWirePathItr]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact $reroute [$net getName]] >= 0} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit ""
+    odb::dbWirePathItr_begin $iterator $wire
+    while {$hit eq "" && [odb::dbWirePathItr_getNextPath $iterator $path]} {
+      while {[odb::dbWirePathItr_getNextShape $iterator $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni $low} continue
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1 name
+          if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+            set hit $name
+            break
+          }
+        }
+        if {$hit ne ""} break
+      }
+    }
+    if {$hit eq ""} continue
+    if {[$net getSigType] ne "SIGNAL"} {
+      puts "top: respace, [$net getSigType] net [$net getName] runs on M1 to M3 within a micron of $hit, held"
+      continue
+    }
+    lappend freed [$net getName]
+    puts "top: respace, net [$net getName] runs on M1 to M3 within a micron of $hit, routed again"
+  }
+  puts "top: respace, [llength $freed] nets routed again to free the new buffers' pins"
+}
+set reroute [concat $reroute $freed]
+
 set stream [open $build/respace_nets.txt w]
 foreach name $reroute {
   unroute_net $name
