@@ -222,19 +222,20 @@ if {$count} {
 # Free the new buffers' pins
 # The second session holds every other net's wires, and a held M2 wire over
 # a new buffer's pins leaves the router no way in: in top-10 the buffer of
-# _03155_ kept two M2 shorts through 24 iterations. Every signal net with a
-# wire or via on M1 to M3 within a micron of a new buffer is routed again
-# with the picked nets. A clock net there stays held, since routing it
-# again would move the tree's delays.
+# _03155_ kept two M2 shorts with held nets through 24 iterations. Every
+# signal net with a wire on M1 or M2, or a via from them, over a new
+# buffer's cell box is routed again with the picked nets. A margin of a
+# micron on M1 to M3 took 68 nets there, which kept 18 markers after eight
+# iterations. A clock net there stays held, since routing it again would
+# move the tree's delays.
 set freed {}
 if {[llength $buffers]} {
   set boxes {}
   foreach inst $buffers {
     set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
-      [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}] [$inst getName]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
   }
-  set low {M1 M2 M3}
+  set low {M1 M2}
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
   set iterator [odb::new_dbWirePathItr]
@@ -259,7 +260,7 @@ if {[llength $buffers]} {
         if {$layer ni $low} continue
         foreach box $boxes {
           lassign $box x0 y0 x1 y1 name
-          if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+          if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
             set hit $name
             break
           }
@@ -269,11 +270,11 @@ if {[llength $buffers]} {
     }
     if {$hit eq ""} continue
     if {[$net getSigType] ne "SIGNAL"} {
-      puts "top: respace, [$net getSigType] net [$net getName] runs on M1 to M3 within a micron of $hit, held"
+      puts "top: respace, [$net getSigType] net [$net getName] runs on M1 or M2 over $hit, held"
       continue
     }
     lappend freed [$net getName]
-    puts "top: respace, net [$net getName] runs on M1 to M3 within a micron of $hit, routed again"
+    puts "top: respace, net [$net getName] runs on M1 or M2 over $hit, routed again"
   }
   puts "top: respace, [llength $freed] nets routed again to free the new buffers' pins"
 }
