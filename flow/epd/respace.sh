@@ -31,12 +31,14 @@ if [ -s "$build/respace_nets.txt" ]; then
   # Route, splice and check, until the rerouted nets keep the rules
   # The router keeps only the plain spacing to held wires, so a marker that
   # the check finds next to a held corner caps that corner in the next
-  # attempt, as in the B0 slice ECO (flow/b0/eco.sh).
+  # attempt, as in the B0 slice ECO (flow/b0/eco.sh); from the second attempt
+  # on, the held nets of the markers are routed again too
+  # (respace_route.tcl), and the list of rerouted nets grows by them.
   rm -f "$build/respace_spots.txt"
   attempt=1
   while true; do
     echo "top: respace, route attempt $attempt of $attempts"
-    $openroad -threads "$route_threads" "$scripts/respace_route.tcl"
+    RESPACE_ATTEMPT=$attempt $openroad -threads "$route_threads" "$scripts/respace_route.tcl"
     # The base is the first session's DEF, which differs from filled.def in
     # the picked nets and in any buffer that it put in, with its fill
     python3 "$scripts/../b0/splice.py" --level top --eco "$build/respace.def" --routed "$build/respace_routed.def" \

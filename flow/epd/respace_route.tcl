@@ -24,6 +24,35 @@ foreach name [split [string trim [exec cat $build/respace_nets.txt]] "\n"] {
   dict set picked $name 1
 }
 
+# From the second attempt on, the held nets of the earlier attempts' markers
+# are routed again with the picked ones, since a cap at a corner did not
+# keep the router clear of every line-end rule; they join the list of
+# rerouted nets, which the splice and the final check read
+set attempt [expr {[info exists ::env(RESPACE_ATTEMPT)] ? $::env(RESPACE_ATTEMPT) : 1}]
+if {$attempt >= 2} {
+  set released 0
+  set stream [open $build/respace_nets.txt a]
+  foreach name [dict keys [read_corner_spots $build/respace_spots.txt]] {
+    if {[dict exists $picked $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "held net $name of a marker is not in respace.def"
+    }
+    if {[$net getSigType] ne "SIGNAL"} {
+      puts "top: respace, [$net getSigType] net $name of a marker stays held"
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set picked $name 1
+    puts $stream $name
+    incr released
+  }
+  close $stream
+  puts "top: respace, attempt $attempt, $released held nets of earlier markers routed again with the picked nets"
+}
+
 # Hold every other net as special wiring, shape for shape
 # A held corner that respace_finish.tcl found too close in an earlier
 # attempt gets a 4 nm square cap (flow/scripts/held_route.tcl)
