@@ -109,3 +109,55 @@ database compared byte for byte with the build's (``cmp``):
 
 The reroute, balance and ECO stages, each an hour or more of detailed
 routing, were not run twice.
+
+The reroute stage was run a second time too, outside make, at its 12
+threads and at low priority beside the build's balance and ECO stages:
+every line of its log but the times equals the build's, and the DEF
+written from each ``reroute.odb`` is the same byte for byte. The two
+``reroute.odb`` files themselves differ in 1,540 bytes, in one stretch
+about 200 kB into the file, where the database keeps technology data; what
+those bytes hold was not found.
+
+The stages of the build
+-----------------------
+
+.. code-block:: text
+
+   stage      time     threads   lines
+   place      192 s    6
+   repair     89 s     6         setup +4.7 ps, 51 slew violators on the placement estimate;
+                                 at the measurement route -5.2 ps, 232 slew violators
+   cts        69 s     6
+   route      416 s    6         after repair, 0 slew and 0 capacitance violators
+   reroute    1936 s   12        0 nets with wires on M8 (release 1.1: 78 minutes at 6)
+   balance    1662 s   12        50 slew violators after the balance (release 1.1: 67)
+   eco        2451 s   12        44 port hold cells, 56 cells added and 15 resized; 0 markers;
+                                 extracted: setup +16.3 ps (SS), hold +15.7 ps (FF),
+                                 6 slew violators, worst hop 391.4 ps, 3 hops over 320 ps
+
+The respace stage, as committed at ``7134e98``, found seven hops over the
+300 ps target and one other net over the 320 ps limit, ``_03155_``: a
+90 um strip net from a scan flop's QN (SDFHx1) to a scan input beside it
+and an INVx1 at its far end, 330.7 ps there. It stopped, as the known
+limit said it would: only a net from one cell to one cell was buffered.
+Three changes followed, each run on the same ECO stage output:
+
+- ``fde5881``: any net between cells is buffered. The buffer drives the
+  loads over the limit (here both), stands halfway along an L from the
+  driver to their centre, outside the slices, and is a BUFx4f of the
+  driver's threshold flavour unless the driver is a buffer. Its corner
+  rule put the buffer at one end of a straight net. The route then kept
+  two M2 shorts at the new buffer's pins with held wires through all 24
+  iterations, and its stubborn-tile iterations peaked at 45 GB at 12
+  threads; the stage stopped on the router markers.
+- ``d6f8cc7``: the nets on M1 to M3 within a micron of a new buffer were
+  routed again with the picked nets (68 of them), and the route was
+  pinned at 8 threads. After eight iterations it still had 18 markers on
+  M2 to M7, and the run was stopped.
+- ``527a7b3``: only the signal nets with an M1 or M2 wire or via over the
+  buffer's cell box are routed again: 7 nets, among them both that had
+  shorted. 16 nets routed with 0 router markers (145, 19, 12, 5, 5, 3, 3,
+  0 over the iterations). The rule check on the spliced database then
+  found 9 markers (corner spacing and line-end rules on M3 and M4) between
+  rerouted nets and 6 held ones, and the stage's new loop routed again
+  with those corners capped.

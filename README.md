@@ -45,7 +45,7 @@ Closed: the specification (doc/specification.rst, doc/interface.rst, doc/slice_s
 
 Open: nothing in `signoff/pending`, which is empty. Known limits, none of them a failing check:
 
-- The respace stage buffers only a net from one cell to one cell, and stops with an error on any other net over the slew limit outside the hops; a hop whose route leaves no free M7 track for its spacing rule would end as a router marker, which also stops it. A rule marker between a rerouted net and a held one no longer stops it at once: it routes again with that held corner capped, up to four attempts (since `7134e98`); a marker between rerouted nets alone still stops it.
+- The respace stage (since `981f007`) buffers any net between cells that is over the slew limit outside the hops, but stops on a net with a port; it routes again the signal nets with M1 or M2 wires over a new buffer, so a clock wire there stays in the buffer's way; and it stops when the router leaves a marker, when a rule marker lies between rerouted nets only, or after four attempts. A rule marker between a rerouted net and a held one sends it to another attempt, with that held corner capped and, from the second attempt on, the held net routed again too (runs/top-10.rst).
 - The DRC deck runs on a fifth of each die's 10 um windows (the tool's draw). Further draws (`--seed`) on release 1.1's GDS found no marker either: five more of 49 windows on the slice (about 119 of its 242 windows checked in all, counted from the window files) and two more of 1,300 on the top, the second of which failed its comparison of GDS and database because the flow wrote those files again while it ran (runs/top-09.rst); the windows that no draw took are not checked by it.
 - Of the top flow at `7134e98`, only the place, repair, tree and route stages were run twice and compared; the reroute, balance and ECO stages, an hour or more of detailed routing each, were not (runs/top-10.rst).
 - Every slack and power figure is an estimate on the typical-only SRAM Liberty.
@@ -75,7 +75,7 @@ make handoff        # GDS, LEF, Liberty per corner, netlists, SPEF and SDC of bo
 make checks-bad     # show that each of the project's own checks fails on a bad input
 ```
 
-Each flow stage is redone only when the content of its inputs or its command changes. The slice flow runs at 6 threads (`SLICE_THREADS`) and the top at 6 (`TOP_CORES`), except the stages that route the whole top in detail, reroute and balance at 12 (`TOP_ROUTE_CORES`) and ECO at 12 (`TOP_ECO_CORES`), and the respace stage's route of a few nets among held wires, at 12 (`TOP_ECO_CORES`); the placer and router repeat exactly only at a fixed count. The top flow leaves `optimize_mirroring` out, since it flipped other cells from run to run on the same database (runs/top-10.rst); the slice flow still runs it, and no slice build has been seen to differ. The hand-off SDCs source the sign-off tool's `sdc.tcl` for `at_mean_arrival`.
+Each flow stage is redone only when the content of its inputs or its command changes. The slice flow runs at 6 threads (`SLICE_THREADS`) and the top at 6 (`TOP_CORES`), except the stages that route the whole top in detail, reroute and balance at 12 (`TOP_ROUTE_CORES`) and ECO at 12 (`TOP_ECO_CORES`), and the respace stage's route of a few nets among held wires, at 8 (`TOP_RESPACE_CORES`; its stubborn-tile iterations reached 45 GB at 12); the placer and router repeat exactly only at a fixed count. The top flow leaves `optimize_mirroring` out, since it flipped other cells from run to run on the same database (runs/top-10.rst); the slice flow still runs it, and no slice build has been seen to differ. The hand-off SDCs source the sign-off tool's `sdc.tcl` for `at_mean_arrival`.
 
 `make ci` runs the model's self-checks, regenerates the test cases and compares them, runs the testbench through `signoff` at both levels, the coverage and mutant checks, the slice flow from a clean build through placement with its floorplan, constraint and early sign-off checks, and the top's synthesis with its early sign-off. It took about 15 minutes in a clean clone with an empty HOME.
 
