@@ -101,9 +101,10 @@ foreach item [lsort -real -decreasing -index 1 $spaced] {
   lappend reroute [$net getName]
 }
 
-# Buffer the others: a buffer drives the loads over the limit, and stands
-# halfway along an L from the driver to those loads' centre, on the L whose
-# halfway point lies outside the slices. The L's corner, used up to top-09,
+# Buffer the others: a buffer drives the loads over the limit. Behind a
+# buffer it stands halfway along an L from the driver to those loads'
+# centre, on the L whose halfway point lies outside the slices; behind any
+# other cell, beside the driver (below). The L's corner, used up to top-09,
 # lies at one end of a straight net: issue 19's build left a 90 um strip net
 # from a scan flop's QN (330.7 ps at its far load) that way.
 set slices [lmap inst [dict values [find_slices]] {$inst getBBox}]
@@ -174,16 +175,25 @@ foreach item [lsort -real -decreasing -index 1 $buffered] {
     set xl [expr {$xl + $x / double([llength $far])}]
     set yl [expr {$yl + $y / double([llength $far])}]
   }
-  set best ""
-  foreach corner [list [list $xd $yl] [list $xl $yd]] {
-    lassign [l_halfway $xd $yd {*}$corner $xl $yl] x y
-    if {![inside_slice $x $y]} {
-      set best [list $x $y]
-      break
+  # A buffer's net is slow for its wire, so the new buffer splits the wire;
+  # any other driver is slow for its drive, so the new buffer stands beside
+  # it and drives the wire along the tracks that the old net leaves free.
+  # In top-10 a buffer halfway along _03155_'s 90 um from a scan flop's QN
+  # kept rule markers with held M3 wires of the strip through four attempts.
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set best ""
+    foreach corner [list [list $xd $yl] [list $xl $yd]] {
+      lassign [l_halfway $xd $yd {*}$corner $xl $yl] x y
+      if {![inside_slice $x $y]} {
+        set best [list $x $y]
+        break
+      }
     }
-  }
-  if {$best eq ""} {
-    error "net [$net getName]: the halfway points of both Ls lie over a slice"
+    if {$best eq ""} {
+      error "net [$net getName]: the halfway points of both Ls lie over a slice"
+    }
+  } else {
+    set best [list $xd $yd]
   }
   lassign $best x y
   set master [buffer_master [$driver getInst]]
