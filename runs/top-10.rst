@@ -158,6 +158,28 @@ Three changes followed, each run on the same ECO stage output:
   buffer's cell box are routed again: 7 nets, among them both that had
   shorted. 16 nets routed with 0 router markers (145, 19, 12, 5, 5, 3, 3,
   0 over the iterations). The rule check on the spliced database then
-  found 9 markers (corner spacing and line-end rules on M3 and M4) between
-  rerouted nets and 6 held ones, and the stage's new loop routed again
-  with those corners capped.
+  found 9 markers (5 corner spacing, 3 line-end keep-out and 1 line-end
+  spacing, on M3 and M4) between rerouted nets and 6 held ones, and the
+  stage's new loop routed again with those corners capped: 4 of the 6
+  held nets had a corner inside a marker, and the second attempt still
+  left 5 markers, so the run was stopped.
+- ``981f007``: from the second attempt on, the held nets of the earlier
+  markers are routed again with the picked ones (a clock net stays held
+  and capped). The four attempts, each with 0 router markers:
+
+  .. code-block:: text
+
+     attempt   nets routed   rule markers after the splice
+     1         16            9 (6 held nets)
+     2         22            4 (new held neighbours in the strip, one a clock leaf net)
+     3         25            1 (M2, beside the new buffer)
+     4         26            5 (M3, x = 120 to 200 um, y = 218 to 221 um)
+
+  Each attempt took new neighbours of the strip's dense M2 and M3 wires
+  into the route, and the markers moved with them: the stage stopped after
+  its fourth attempt (59 minutes).
+- ``a73fd9b``: the buffer stands beside the driver when the driver is no
+  buffer. A scan flop's QN is slow for its weak drive, not for the RC of
+  90 um of wire, which a BUFx4f drives well; beside the driver, the new
+  buffer's net can take the tracks that the old net leaves free, where a
+  buffer halfway along put two new nets through the strip.
