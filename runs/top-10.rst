@@ -183,3 +183,37 @@ Three changes followed, each run on the same ECO stage output:
   90 um of wire, which a BUFx4f drives well; beside the driver, the new
   buffer's net can take the tracks that the old net leaves free, where a
   buffer halfway along put two new nets through the strip.
+
+The respace stage at ``a73fd9b``
+--------------------------------
+
+``make epd`` on the same ECO stage output (2,073 s, with the first
+session's pick and buffer):
+
+.. code-block:: text
+
+   top: respace, net _03155_ 330.7 ps from g_stages[7].g_first.u_broadcast_pipe.stage[0], 2 of its 2 loads
+        over the limit, respace_buffer_09426 BUFx4f_ASAP7_75t_L put at (101.44, 219.91)
+   top: respace, respace_buffer_09426 legalized at 101.142 220.05
+   top: respace, 4 nets routed again to free the new buffers' pins   (a clock leaf net over it stays held)
+   attempt 1: 13 nets, 0 router markers; 4 rule markers on M4 between the spaced hop net3403 and the held net3791
+   attempt 2: net3791 routed again with them; 0 router markers; 0 rule markers
+   top: respace, after, extracted, slow corner, setup 15.4 ps (total 0.0 ps), hold 28.5 ps (total 0.0 ps)
+   top: respace, after, extracted, fast corner, setup 177.7 ps (total 0.0 ps), hold 15.7 ps (total 0.0 ps)
+   top: respace, after, extracted, 0 slew and 0 capacitance violators
+   top: respace, after, _03155_ 29.6 ps, respace_net_09426 120.1 ps
+   top: respace, after, hops: worst load slew 298.9 ps, 0 over the 320 ps limit
+
+The seven spaced hops read 89.7 to 173.8 ps afterwards, and net3791, routed
+again in the second attempt, 184.4 ps. These are the flow's own figures on
+its own extraction; the GDS was streamed (21 s).
+
+.. image:: ../doc/pictures/epd_top10.png
+   :width: 200
+
+The picture is drawn from top-10's GDS with ``flow/scripts/layout_picture.py``
+(``PICTURE_NAME=epd_top10 PICTURE_SCALE=1.5 PICTURE_DEPTH=2
+PICTURE_PREFIX=top``). Like top-08's, it shows the hops on M7 in cyan over
+the west slices; the layout differs from release 1.1's cell for cell, since
+no cell is mirrored and every stage from placement on routed another
+layout.
