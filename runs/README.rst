@@ -190,3 +190,13 @@ this file.
      - 0 in further draws of the deck on release 1.1's GDS
      - 4,461
      - top-09.rst
+   * - top-10
+     - epd
+     - the top from an empty build without mirroring, to GDS after four respace changes; signoff run without drc, bench, coverage and mutants (24 passed, goals failed for want of the bench figures); DRC not finished
+     - +15.7 (signoff)
+     - 0
+     - +15.6 (signoff)
+     - 0 (0 slew violators after respace)
+     - not finished
+     - 4,463
+     - top-10.rst
