@@ -192,11 +192,11 @@ this file.
      - top-09.rst
    * - top-10
      - epd
-     - the top from an empty build without mirroring, to GDS after four respace changes; signoff run without drc, bench, coverage and mutants (24 passed, goals failed for want of the bench figures); DRC not finished
+     - the top from an empty build without mirroring, to GDS after four respace changes; signoff run without drc, bench, coverage and mutants (24 passed, goals failed for want of the bench figures), and drc alone (pass); B0 top 25 passed the same way
      - +15.7 (signoff)
      - 0
      - +15.6 (signoff)
      - 0 (0 slew violators after respace)
-     - not finished
+     - 0 (in 1,300 of 6,498 windows)
      - 4,463
      - top-10.rst

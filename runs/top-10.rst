@@ -217,3 +217,56 @@ PICTURE_PREFIX=top``). Like top-08's, it shows the hops on M7 in cyan over
 the west slices; the layout differs from release 1.1's cell for cell, since
 no cell is mirrored and every stage from placement on routed another
 layout.
+
+Sign-off runs on top-10
+-----------------------
+
+In the same checkout, after ``make epd``, and within what was left of the
+session (release 1.1's ``build/signoff/epd`` and ``epd_b0`` moved away
+first):
+
+.. code-block:: text
+
+   make signoff-top TOP_SIGNOFF_JOBS=4 SIGNOFF_FLAGS="--only <every check but drc, bench, coverage, mutants>"
+     SIGNOFF FAIL epd: 24 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, faults;
+     not run: bench, coverage, mutants, drc
+     setup +15.678 ps, hold +15.6 ps, 318.88 mW, cell area 4,462.8 um2, wire 560,030 um; record 14 of 14
+   make b0-signoff-top TOP_SIGNOFF_JOBS=4 SIGNOFF_FLAGS="--only <the same>"
+     SIGNOFF FAIL epd_b0: 25 passed; failed: goals; not applicable: lock, antenna, rebuilt, faults;
+     not run: bench, coverage, mutants, drc
+     0 cells added, removed or moved, 0 nets rerouted; setup +15.678 ps, hold +15.61 ps, 318.92 mW
+   signoff run signoff/epd.toml -j 10 --only drc --out build/signoff/epd-top10-drc
+     PASS drc, 3 of 3 items (SIGNOFF PARTIAL: the one check); the deck ran on 1,300 of the die's
+     6,498 windows; 2,533 s
+   make flat-timing      PASS: func SS setup +19.2 ps, func FF hold +9.9 ps
+   make b0-flat-timing   PASS: func SS setup +20.7 ps, func FF hold +9.9 ps
+   make checks-top       exit 0
+   make b0-xor, b0-checks-bad, checks-slice   exit 0 (on the B0 slice built in this session)
+   make b0-top-xor       exit 0 (base layers of the B0 top equal A0's)
+   make scan-shift       PASS: 5 chains of the slice; 45 chains of the top at apb_pclk phases 0, 0.25, 0.5, 0.75
+   make reset-x          PASS at both levels
+
+``goals`` failed in both runs for one reason only: its throughput and
+latency items read figures that the ``bench`` check measures, and these
+runs left ``bench`` out. Every other item of ``goals`` passed (the die area,
+and at B0 no cell added, removed or moved and no net rerouted). The
+layout-dependent checks all passed, ``slack``, ``electrical``, ``lvs``,
+``routing``, ``ir``, ``power`` and ``record`` among them. These are not a
+sign-off: only one whole run of each top, with ``drc`` and the benches, can
+give SIGNOFF PASS.
+
+What was not done
+-----------------
+
+- No whole sign-off run of either top; see above.
+- No clean ``make signoff`` from an empty ``build/``: the A0 slice's build
+  and sign-off run were release 1.1's (its inputs did not change).
+- The balance and ECO stages were not run twice; the reroute stage's
+  database differed in 1,540 bytes from its repeat, and what they hold was
+  not found.
+- Why ``optimize_mirroring`` differs from run to run was not read in its
+  source.
+- The respace stage's route among held wires is still its weak part: its
+  first two changes here stopped on router markers, and its third on rule
+  markers that moved with each attempt. The change that worked, a buffer
+  beside its weak driver, was tried on this one layout only.

@@ -4,7 +4,7 @@ The Antisana-EPD is the attention entropy-parameter decoder of a learned-image d
 
 <img src="doc/pictures/epd_top08.png" alt="Top of top-08, M7 in cyan over the west slices" width="200">
 
-**Issue 19 is open: release 1.1 (commit `f6fba04`, tag `release-1.1`; runs/release-1.1.rst) is the last signed-off release, but its top does not rebuild from a clean checkout.** A clean `make signoff` at `bc73166` on another machine built both slices as the release did, figure for figure, but its top left the release's layout from the repair stage on, and its respace stage stopped on four rule markers between a spaced hop and a held neighbour. Here the top's place and repair stages mirrored a different handful of cells from run to run (`optimize_mirroring`: three repair runs on one database gave three results). Since `7134e98` the top flow mirrors no cell, and the respace stage routes again, up to four attempts, with each held corner that the rule check found too close capped, as the B0 slice ECO does; at that commit the place, repair, tree and route stages each gave the same database byte for byte when run twice. top-10 (runs/top-10.rst) built the top from an empty `build/epd` on this flow; its respace stage needed four more changes on the way (it now buffers any net between cells, beside a driver that is no buffer, and routes the held neighbours of a marker again), and at `a73fd9b` the stage builds the final top in its second attempt. A `signoff run` of `epd` on it without `drc`, `bench`, `coverage` and `mutants` passed 24 checks (setup +15.7 ps, hold +15.6 ps, 318.9 mW, slew, LVS, routing and `record` among them) and failed only `goals`, whose throughput and latency figures come from the `bench` check that it left out; its DRC run did not finish before this stop. Flat timing passes on it (func SS setup +19.2 ps, FF hold +9.9 ps), and so does `checks-top`. Until one whole sign-off run of both tops passes, the figures below are release 1.1's.
+**Issue 19 is open: release 1.1 (commit `f6fba04`, tag `release-1.1`; runs/release-1.1.rst) is the last signed-off release, but its top does not rebuild from a clean checkout.** A clean `make signoff` at `bc73166` on another machine built both slices as the release did, figure for figure, but its top left the release's layout from the repair stage on, and its respace stage stopped on four rule markers between a spaced hop and a held neighbour. Here the top's place and repair stages mirrored a different handful of cells from run to run (`optimize_mirroring`: three repair runs on one database gave three results). Since `7134e98` the top flow mirrors no cell, and the respace stage routes again, up to four attempts, with each held corner that the rule check found too close capped, as the B0 slice ECO does; at that commit the place, repair, tree and route stages each gave the same database byte for byte when run twice. top-10 (runs/top-10.rst) built the top from an empty `build/epd` on this flow; its respace stage needed four more changes on the way (it now buffers any net between cells, beside a driver that is no buffer, and routes the held neighbours of a marker again), and at `a73fd9b` the stage builds the final top in its second attempt. A `signoff run` of `epd` on it without `drc`, `bench`, `coverage` and `mutants` passed 24 checks (setup +15.7 ps, hold +15.6 ps, 318.9 mW, slew, LVS, routing and `record` among them) and failed only `goals`, whose throughput and latency figures come from the `bench` check that it left out; a run of `drc` alone passed (1,300 of 6,498 windows). The B0 top's run without those four checks passed 25, failed only `goals` for the same reason, and its DRC was not run. Flat timing passes on it at A0 (func SS setup +19.2 ps, FF hold +9.9 ps) and B0 (+20.7 ps, +9.9 ps), and so do `checks-top`, both base-layer XORs, the scan shift and the four-state reset simulation. Until one whole sign-off run of both tops passes, the figures below are release 1.1's.
 
 Release 1.1: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout, begun with an empty `build/`, built A0 and B0 at both levels at `f6fba04` (the A0 slice and the top up to its route stage were built in that checkout in the session before, and kept because their content stamps matched), and each of its four sign-off runs is a `signoff run --release` of its configuration: SIGNOFF PASS at `epd_slice` (28 passed), `epd_slice_b0` (29), `epd` (29) and `epd_b0` (30), each with `record` passing against `runs/signoff.csv`. Flat timing of both steppings, the base-layer XORs at both levels, the B0 checks' bad inputs, `checks-slice`, `checks-top`, the scan shift and the four-state reset simulation all pass on that build, in the orchestrator's last step (`make signoff` exit 0). The top it built is top-08's (runs/top-08.rst) cell for cell and wire for wire, in the checkout where top-08 was built; issue 19 shows that this did not hold elsewhere. `signoff/pending` is empty. Since `eb26416` no router range of the flow reaches M8 (runs/top-09.rst). Release 1.0 (commit `67ce234`, tag `release-1.0`; runs/release-1.0.rst) signed off the slices only; its top missed hold by 34.5 ps and the slew limit on 61 pins, and left one M4 marker.
 
