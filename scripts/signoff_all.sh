@@ -8,7 +8,8 @@
 #   3. beside each other: the A0 top's and the B0 top's sign-offs, since
 #      each reads its slice's sign-off run
 #   4. flat timing of both steppings, the base-layer XORs, the bad inputs of
-#      the B0 checks, the project's checks and the scan and four-state
+#      the B0 checks, the project's checks, the hand-off views (written from
+#      this build, without remaking it) and the scan and four-state
 #      simulations
 # Every step runs whose inputs were built, and the script fails if any step
 # failed. Each step's output is in build/logs/signoff/STEP.log; the sign-off
@@ -16,6 +17,7 @@
 
 set -u
 make_cmd=${MAKE:-make}
+SIGNOFF_CMD=${SIGNOFF:-signoff}
 logs=build/logs/signoff
 mkdir -p "$logs"
 status=0
@@ -51,6 +53,19 @@ wait_all() {
 
 declare -A pids results
 
+# Record the host and the tools, for the run record
+{
+  echo "date: $(date -u +%FT%TZ)"
+  echo "commit: $(git rev-parse HEAD 2>/dev/null || echo unknown)"
+  echo "host: $(uname -srm)"
+  echo "cores: $(nproc), memory: $(free -g | awk '/^Mem:/ {print $2}') GB"
+  lscpu | grep -E '^(Model name|CPU family|Model|Stepping|Flags):'
+  echo "openroad: $(openroad -version 2>&1 | head -1)"
+  echo "yosys: $(yosys -V 2>&1 | head -1)"
+  echo "signoff: $($SIGNOFF_CMD --version 2>&1 | head -1)"
+} > "$logs/host.txt" 2>&1
+grep -E '^(date|commit|host|cores|Model name):' "$logs/host.txt" | sed 's/^/signoff_all: /'
+
 # 1. The A0 slice
 if ! step a0-slice-flow "$make_cmd" gds; then
   echo "signoff_all: FAIL, the A0 slice did not build, so nothing else can run"
@@ -81,11 +96,35 @@ else
   status=1
 fi
 
-# 4. Flat timing, the XORs and the project's checks
-for target in flat-timing b0-flat-timing b0-xor b0-top-xor b0-checks-bad \
-  checks-slice checks-top scan-shift reset-x; do
-  step "$target" "$make_cmd" "$target" || status=1
-done
+# 4. Flat timing, the XORs, the project's checks and the hand-off views
+# Once every step so far has passed, every target here is built, so the three
+# groups run beside each other (about 12 minutes in place of 35); after a
+# failure they run one by one, so that no two makes remake the same stage.
+group_flat=(flat-timing b0-flat-timing)
+group_checks=(b0-xor b0-top-xor b0-checks-bad checks-slice checks-top handoff)
+group_sims=(scan-shift reset-x)
+
+run_group() {
+  local failed=0
+  local target
+  for target in "$@"; do
+    if [ "$target" = handoff ]; then
+      step handoff "$make_cmd" handoff HANDOFF_TARGETS= || failed=1
+    else
+      step "$target" "$make_cmd" "$target" || failed=1
+    fi
+  done
+  return $failed
+}
+
+if [ "$status" -eq 0 ]; then
+  run_group "${group_flat[@]}" & pids[flat]=$!
+  run_group "${group_checks[@]}" & pids[checks]=$!
+  run_group "${group_sims[@]}" & pids[sims]=$!
+  wait_all flat checks sims || status=1
+else
+  run_group "${group_flat[@]}" "${group_checks[@]}" "${group_sims[@]}" || status=1
+fi
 
 if [ "$status" -ne 0 ]; then
   echo "signoff_all: FAIL, see the steps above"
