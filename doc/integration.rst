@@ -15,11 +15,10 @@ A0's. Both steppings have the same pins, outline, abstracts, clocks and
 power grid, so everything below holds for both unless a section says
 otherwise.
 
-Both steppings are signed off at both levels in release 1.1 (run record
-release-1.1), built by one clean run of the flow; its top is the layout of
-run record top-08, built again exactly. Release 1.0 signed off the slices
-only: its top missed hold and the slew limit and left one M4 marker. The
-hand-off views below were written from release 1.1's build.
+Both steppings are signed off at both levels in release 1.2 (run record
+release-1.2), built by one clean run of the flow in one session. The
+hand-off views below were written from that build, at the end of the same
+run.
 
 Pins
 ----
@@ -137,24 +136,25 @@ the EPD. All corners are timed with 5% on-chip variation.
 
 The insertion delay below is the mean clock arrival at the top's own
 registers, from the sessions that write the hand-off Liberty on the flow's
-extraction of release 1.0, without a driver at the clock pin. B0 gives the
+extraction of release 1.2, without a driver at the clock pin. B0 gives the
 same figures.
 
 =======  ========  ========
 corner   core_clk  apb_pclk
 =======  ========  ========
-SS       701.5 ps  125.8 ps
-TT       532.5 ps  98.7 ps
-FF       433.5 ps  82.6 ps
+SS       680.8 ps  125.5 ps
+TT       517.9 ps  98.5 ps
+FF       422.4 ps  82.4 ps
 =======  ========  ========
 
 The top's port registers lie within the 44.4 ps (5% of the period) that
 sign-off allows around their mean at every corner, and every clock pin is
-within the 60 ps slew limit. Channels 2 and 3 of the west arm are clocked
-80 to 95 ps later than the other regions in release 1.0, which is the cause
-of its hold misses; after top-07's balance stage the regions' mean arrivals lie within 21 ps
-of each other at SS. Inside each slice the clock takes a further 231 ps (SS),
-as the slice's SS view gives without a driver at its clock pin.
+within the 60 ps slew limit. In flat timing of release 1.2 every register
+of both levels is clocked 609 to 759 ps after the ``core_clk`` pin at SS,
+and the slices' clock pins 492 to 519 ps after it. Inside each slice the
+clock takes a further 231 ps (SS), as the slice's SS view gives without a
+driver at its clock pin. The specification derives the insertion from the
+trunk (Clock insertion of the top).
 
 Resets
 ------
@@ -205,10 +205,10 @@ Power
 
 The static drop of a rail may be at most 3% of the supply across both
 levels, and the table gives each level's share. The drop is analysed with
-every M7 strap of the top fed from above. The slice measures 0.42% on VDD
-and 0.49% on VSS in its sign-off run, and the top passes its 1% share in
-release 1.0 (0.82% on both rails in run record top-05, whose grid is the
-same), so the sum stays within 3%.
+every M7 strap of the top fed from above. In release 1.2's sign-off runs
+the slice's worst drop is 0.42% on VDD and 0.49% on VSS, and the top's,
+which ends at the slices' supply pins, 0.82% on both rails. The sums are
+1.24% on VDD and 1.31% on VSS.
 
 Hand-off views
 --------------
@@ -351,6 +351,6 @@ These figures rest on models that are not sign-off quality:
 * The top is timed against the slice's abstract and timing views. Flat
   timing on the top's sign-off netlist and SPEF of release 1.0 read setup
   -16.9 ps at SS on ``hyper_valid``, which the views do not show, and hold
-  -34.8 ps at FF; on top-08's it passes in both modes (setup +20.2 ps at SS,
-  hold +12.2 ps at FF).
+  -34.8 ps at FF; on release 1.2's it passes in both modes (setup
+  +19.2 ps at SS, hold +9.9 ps at FF).
 

@@ -532,6 +532,64 @@ Because the port delays count from the registers' mean arrival, the
 derates on the insertion delay do not cancel on a port path. Each top port
 loses about 80 ps of setup at SS and needs about 90 ps of hold at FF.
 
+Clock insertion of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At SS the registers of both levels are clocked 609 to 759 ps after the
+``core_clk`` port, most of the 888.8 ps period, and the slices' clock pins
+492 to 519 ps after it (release 1.2, flat timing and the extracted final
+top). The balance stage's log gives each slice's point as its pin's
+arrival plus the view's insertion of 231 ps, so it reads 715 to 743 ps
+there. The figure follows from the trunk to the latest point, which is the
+clock pin of ``u_slice_1`` at the far end of the strip. The table gives
+that path on the extracted final top at SS:
+
+====================================  ===========  ===========  ============
+stage                                 wire (HPWL)  stage delay  arrival
+====================================  ===========  ===========  ============
+port and ``clkroot``, at the pin                   34.9 ps      34.9 ps
+``clkroot_mid``, halfway to the hub   115 um       43.7 ps      78.6 ps
+``clkhub``, at the notch's corner     117 um       51.6 ps      130.2 ps
+four south spine buffers              3 x 114 um   296.5 ps     426.7 ps
+drop buffer ``clkdrop_slice_1``       5 um         28.3 ps      455.0 ps
+slice buffer and its pin              58 um        63.7 ps      518.7 ps
+slice clock tree (flat timing)                     218 ps       about 737 ps
+====================================  ===========  ===========  ============
+
+The path to ``u_slice_6`` at the top of the west arm takes three spine
+buffers 227 um apart instead (273 ps from the hub to its drop buffer) and
+reaches the pin at 495.4 ps. Of the 519 ps to ``u_slice_1``'s pin, 349 ps
+are the nine BUFx12 stages and 170 ps their wires. The regions' taps and
+the nearer slices join the trunk earlier and are held back to the latest
+point by their delay chains: 105 BUFx4 buffers of 26.6 ps each after the
+balance stage, up to 11 in the elbow's chain.
+
+The insertion is common to both ends of nearly every path inside the EPD,
+so its length alone costs those paths nothing. A lower-latency trunk would
+gain in these places:
+
+* Port paths. The port budgets count from the registers' mean arrival, and
+  the derates on the insertion do not cancel there. The loss of about
+  80 ps of setup at SS and the 90 ps of hold at FF that each port needs
+  grow with the insertion, so halving it would give back roughly half of
+  each. The hold half is most of the 44 hold cells that the ECO stage puts
+  at the port endpoints.
+* Delay chains. With the near points joining a shorter trunk, fewer chain
+  buffers are needed to hold them back. The 105 chain buffers are part of
+  the top's 5.1 mW of clock power on the workload.
+* Integration. Your clock tree must reach the EPD's ``core_clk`` pin about
+  0.7 ns (SS) before the chip's other registers that exchange data with
+  the EPD, or those paths lose the difference (see the integration notes,
+  Clocks).
+
+For a later base stepping, the clock port could sit at the notch's corner,
+where the arms meet, which removes the 130 ps from the port to the hub,
+and the south spine could use fewer, stronger stages, since its four
+stages over 330 um take 297 ps where the west spine's three over 680 um
+take 273 ps. Together these could take some 200 ps off the 519 ps to the
+latest slice pin at SS. That is an estimate from the stage delays above,
+not a run. A0 keeps its trunk.
+
 Reset length
 ~~~~~~~~~~~~
 

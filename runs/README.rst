@@ -200,3 +200,13 @@ this file.
      - 0 (in 1,300 of 6,498 windows)
      - 4,463
      - top-10.rst
+   * - release-1.2
+     - epd_slice, epd, epd_slice_b0, epd_b0
+     - clean build of both steppings in one session, signoff runs with --release (SIGNOFF PASS at all four), every other step and the hand-off in the same run; the top equals top-10's DEF for DEF
+     - +15.7 (top, signoff); +39.0 (slice)
+     - 0
+     - +15.6 (top, signoff); +12.2 (slice)
+     - 0
+     - 0 (top, in 1,300 of 6,498 windows); 0 routing markers; LVS clean
+     - 4,463 (top), 7,328 (slice)
+     - release-1.2.rst

@@ -255,6 +255,14 @@ layout-dependent checks all passed, ``slack``, ``electrical``, ``lvs``,
 sign-off: only one whole run of each top, with ``drc`` and the benches, can
 give SIGNOFF PASS.
 
+Host
+----
+
+top-10 ran on the host of release 1.2 (runs/release-1.2.rst, Host): an AMD
+EPYC of family 25, model 1, with 15 cores and 47 GB. Release 1.2 built the
+top again there in the next session, and every stage's DEF equalled
+top-10's.
+
 What was not done
 -----------------
 
