@@ -40,100 +40,12 @@ foreach inst [$block getInsts] {
 }
 
 
-# The slice's clock insertion, from its slow view
-set view [open [lindex [split [string trim [exec cat $::env(TOP_BUILD)/synth.libs]] "\n"] end]]
-set text [read $view]
-close $view
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> slice_insertion]} {
-  error "no max_clock_tree_path in the slice's slow view"
-}
-
-# The register clock pins under a net, through buffers
-proc tree_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend sinks {*}[tree_sinks $output]
-      }
-    } elseif {[$iterm getSigType] ne "POWER" && [regexp {^(DFF|SDF|ASYNC)} $master]} {
-      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $sinks
-}
-
-# The balanced points: each region's tap and each slice's buffer
-# A point's arrival is its registers' mean late arrival at the slow corner,
-# and a slice's is its pin's arrival plus its view's insertion.
+# The balanced points, their arrivals and chains, and the delay of one chain
+# buffer, measured on the extracted chains (closure.tcl)
+set slice_insertion [read_slice_insertion]
 find_regions
-set points {}
-dict for {name region} $regions {
-  set net [$block findNet clknet_tap_$name]
-  if {$net eq "NULL"} {
-    error "no tap net for region $name"
-  }
-  dict set points clktap_$name [list region $name]
-}
-dict for {number region} $slice_region {
-  dict set points clkslice_$number [list slice $number]
-}
-
-proc point_arrival {point} {
-  lassign [dict get $::points $point] kind name
-  if {$kind eq "slice"} {
-    set pin [get_pins u_slice_$name/core_clk]
-    return [expr {[get_property $pin arrival_max_rise] + $::slice_insertion}]
-  }
-  set total 0.0
-  set count 0
-  foreach name_pin [tree_sinks [[ord::get_db_block] findNet clknet_tap_$name]] {
-    set total [expr {$total + [get_property [get_pins $name_pin] arrival_max_rise]}]
-    incr count
-  }
-  if {!$count} {
-    error "region $name has no registers"
-  }
-  return [expr {$total / $count}]
-}
-
-# The delay buffers ahead of a point, nearest the point first
-proc point_chain {point} {
-  set inst [[ord::get_db_block] findInst $point]
-  set chain {}
-  set net [[$inst findITerm A] getNet]
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} break
-    lappend chain $driver
-    set net [[$driver findITerm A] getNet]
-  }
-  return $chain
-}
-
-# The delay of one chain buffer, measured on the extracted chains
-set stage_delays {}
-dict for {point info} $points {
-  foreach buffer [point_chain $point] {
-    set in [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
-    set out [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
-    lappend stage_delays [expr {$out - $in}]
-  }
-}
-if {![llength $stage_delays]} {
-  error "no delay buffers found ahead of the taps and slice buffers"
-}
-set stage_delay [expr {[tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays]}]
-puts [format "top: balance, %d delay buffers, %.1f ps each at the slow corner" [llength $stage_delays] $stage_delay]
+set points [balance_points]
+set stage_delay [chain_stage_delay balance]
 
 # Lengthen the chains toward the latest point, in two rounds
 # The resizer's insert_buffer keeps the extracted wires of the other nets

@@ -302,10 +302,10 @@ proc check_top_layers {stage} {
   }
 }
 
-# Fill every row (see route.tcl), and write the database and DEF under a
-# name: final for the balance stage, filled for the ECO stage, whose routes
-# the respace stage finishes
-proc fill_and_write_final {{name final}} {
+# Fill every row with the filler cells of all three flavours, check the
+# placement and connect the fillers' supplies (see route.tcl); used by the
+# balance, ECO and respace stages
+proc fill_rows {} {
   set fillers {}
   foreach flavour {L R SL} {
     lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
@@ -313,8 +313,92 @@ proc fill_and_write_final {{name final}} {
   filler_placement $fillers
   check_placement -verbose
   global_connect
+}
+
+# Fill every row, and write the database and DEF under a
+# name: final for the balance stage, filled for the ECO stage, whose routes
+# the respace stage finishes
+proc fill_and_write_final {{name final}} {
+  fill_rows
   puts "top: rows filled"
   write_top $name
   write_def $::env(TOP_BUILD)/$name.def
   puts "top: wrote $name.def"
+}
+
+# Clock balance of the reroute and balance stages
+# The balanced points are each region's tap and each slice's clock buffer. A
+# region's arrival is its registers' mean late arrival at the slow corner, and
+# a slice's is its pin's arrival plus its view's insertion ($::slice_insertion,
+# from read_slice_insertion). The points use the regions of find_regions.
+proc balance_points {} {
+  set block [ord::get_db_block]
+  set points {}
+  dict for {name region} $::regions {
+    if {[$block findNet clknet_tap_$name] eq "NULL"} {
+      error "no tap net for region $name"
+    }
+    dict set points clktap_$name [list region $name]
+  }
+  dict for {number region} $::slice_region {
+    dict set points clkslice_$number [list slice $number]
+  }
+  return $points
+}
+
+# A point's arrival, at the slow corner, late; the points are in $::points
+proc point_arrival {point} {
+  lassign [dict get $::points $point] kind name
+  if {$kind eq "slice"} {
+    set pin [get_pins u_slice_$name/core_clk]
+    return [expr {[get_property $pin arrival_max_rise] + $::slice_insertion}]
+  }
+  set total 0.0
+  set count 0
+  foreach name_pin [tree_sinks [[ord::get_db_block] findNet clknet_tap_$name]] {
+    set total [expr {$total + [get_property [get_pins $name_pin] arrival_max_rise]}]
+    incr count
+  }
+  if {!$count} {
+    error "region $name has no registers"
+  }
+  return [expr {$total / $count}]
+}
+
+# The delay buffers ahead of a point, nearest the point first
+proc point_chain {point} {
+  set inst [[ord::get_db_block] findInst $point]
+  set chain {}
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# The mean delay of one chain buffer at the slow corner, over every chain
+# ahead of the points in $::points, on the parasitics loaded now
+proc chain_stage_delay {stage} {
+  set stage_delays {}
+  dict for {point info} $::points {
+    foreach buffer [point_chain $point] {
+      set in [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+      set out [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+      lappend stage_delays [expr {$out - $in}]
+    }
+  }
+  if {![llength $stage_delays]} {
+    error "no delay buffers found ahead of the taps and slice buffers"
+  }
+  set stage_delay [expr {[tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays]}]
+  puts [format "top: %s, %d delay buffers, %.1f ps each at the slow corner" $stage [llength $stage_delays] $stage_delay]
+  return $stage_delay
 }

@@ -165,33 +165,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Read the slice's clock insertion from its slow view
-set view [open [lindex [split [string trim [exec cat $::env(TOP_BUILD)/synth.libs]] "\n"] end]]
-set text [read $view]
-close $view
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> slice_insertion]} {
-  error "no max_clock_tree_path in the slice's slow view"
-}
+set slice_insertion [read_slice_insertion]
 puts [format "top: slice clock insertion %.1f ps (slow)" $slice_insertion]
 
-# Measure each region's mean register clock arrival
-proc tree_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend sinks {*}[tree_sinks $output]
-      }
-    } elseif {[$iterm getSigType] ne "POWER" && [regexp {^(DFF|SDF|ASYNC)} $master]} {
-      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $sinks
-}
-
+# Measure each region's mean register clock arrival (tree_sinks is in
+# load.tcl)
 proc region_arrivals {} {
   set arrival {}
   dict for {name net} $::tap_nets {

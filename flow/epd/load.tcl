@@ -169,3 +169,34 @@ proc region_of {x y} {
   }
   return $nearest_name
 }
+
+# The slice's clock insertion (its clock tree path), from its slow view, the
+# last of the top's libraries; used by the tree, reroute and balance stages
+proc read_slice_insertion {} {
+  set view [open [lindex [split [string trim [exec cat $::env(TOP_BUILD)/synth.libs]] "\n"] end]]
+  set text [read $view]
+  close $view
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+    error "no max_clock_tree_path in the slice's slow view"
+  }
+  return $insertion
+}
+
+# The register clock pins under a net, through buffers
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[tree_sinks $output]
+      }
+    } elseif {[$iterm getSigType] ne "POWER" && [regexp {^(DFF|SDF|ASYNC)} $master]} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}

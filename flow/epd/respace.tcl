@@ -217,13 +217,7 @@ foreach item [lsort -real -decreasing -index 1 $buffered] {
 if {$count} {
   remove_fillers
   legalize_changed $masters_before
-  set fillers {}
-  foreach flavour {L R SL} {
-    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-  }
-  filler_placement $fillers
-  check_placement -verbose
-  global_connect
+  fill_rows
   foreach inst $buffers {
     puts "top: respace, [$inst getName] legalized at [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]"
   }
