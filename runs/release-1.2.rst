@@ -250,6 +250,37 @@ FF      422.4 ps  82.4 ps
 
 B0 gives the same figures.
 
+After the release: one copy of the top's shared procedures
+------------------------------------------------------------
+
+Issue 19 asked for the duplicated procedures of the balance and reroute
+stages, and of the respace stage and ``closure.tcl``, to be merged. Commit
+``3c0026e``, after the release, moves the clock balance procedures
+(``balance_points``, ``point_arrival``, ``point_chain``,
+``chain_stage_delay``) into ``closure.tcl``, the slice insertion reader and
+``tree_sinks`` of the tree, reroute and balance stages into ``load.tcl``,
+and the balance, ECO and respace stages' filler placement into
+``fill_rows`` in ``closure.tcl``. Every command runs as before, in the same
+order. Since ``load.tcl`` is an input of every top stage, the next build
+runs the whole top again.
+
+Each changed stage was run on this build's own input database, outside
+make, at its pinned thread count, and compared with this build:
+
+=========  ===================================================  ===========================================
+stage      how far it ran                                       compared with release 1.2's build
+=========  ===================================================  ===========================================
+cts        whole                                                ``cts.odb`` equal byte for byte
+reroute    stopped after its chains were set again on the       its first 65 ``top:`` lines equal
+           global routes
+balance    whole, with its fill and its final extraction        all 91 ``top:`` lines equal, ``balance.odb``
+                                                                equal byte for byte
+respace    its first session (``respace.tcl``), which picks     its 20 ``top:`` lines equal, ``respace.def``
+           the nets and fills the rows again                    equal byte for byte
+=========  ===================================================  ===========================================
+
+No whole clean build has run at ``3c0026e`` yet.
+
 What was not done
 -----------------
 

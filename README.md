@@ -44,6 +44,7 @@ The mutant figures differ between the levels because each level's run draws its 
 
 Nothing is in `signoff/pending`. These limits stand, and none of them is a failing check:
 
+- Main carries one change to the top flow after the release, `3c0026e`, which merges the procedures that the reroute, balance, tree and respace stages shared as copies. The tree and balance stages, run whole on release 1.2's build, gave its databases byte for byte, and the reroute and respace stages, run in part, its lines (runs/release-1.2.rst), but no whole clean build has run at that commit yet.
 - Repeatability was shown on one host only (runs/release-1.2.rst). The top built twice from an empty `build/epd`, in two sessions at commits that differ in no stage input, gave the same DEF at every stage, and the slice gave the same databases as release 1.1's. A build on another host has not been compared.
 - The respace stage routes its nets among held wires, whose corner and line-end rules its router does not see. On this layout it clears the rule check in its second attempt, and it stops after four. Layouts other than top-09's and this one have not been tried.
 - The DRC deck runs on a fifth of each die's 10 um windows (the tool's draw): 49 of 242 on the slice and 1,300 of 6,498 on the top. The other windows are not checked by it.
