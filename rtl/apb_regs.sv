@@ -160,21 +160,26 @@ module apb_regs (
     end
   end
 
+  // Track the started stripe
+  // An APB reset alone leaves a running stripe running, so the flag is kept
+  // through it and cleared only by a core reset or by BUSY falling. BUSY
+  // reads 1 throughout an APB reset.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      start_owned <= 1'b0;
+    end else if (start) begin
+      start_owned <= 1'b1;
+    end else if (!busy) begin
+      start_owned <= 1'b0;
+    end
+  end
+
   // Track the status flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_owned <= 1'b0;
       start_lost <= 1'b0;
       weight_rejected <= 1'b0;
     end else begin
-      if (start) begin
-        start_owned <= 1'b1;
-      end else if (!core_rst_n) begin
-        start_owned <= 1'b0;
-      end else if (!busy) begin
-        start_owned <= 1'b0;
-      end
-
       if (start_owned && !core_rst_n) begin
         start_lost <= 1'b1;
       end else if (complete && pwrite && !error && paddr == ADDRESS_STATUS && pwdata[8]) begin

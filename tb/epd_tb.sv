@@ -1122,6 +1122,46 @@ module epd_tb;
     decode("short");
   endtask
 
+  task automatic run_reset_apb_core();
+    int beats [3] = '{32, 900, 1900};
+    int gaps [3] = '{3000, 700, 50};
+    int stripe;
+    logic [31:0] status;
+    read_weights("latency");
+    reply_max = 16;
+
+    // an APB reset leaves the stripe running, so a later core reset cuts a started stripe
+    foreach (beats[i]) begin
+      queue_case("latency", stripe);
+      load_weights(stripe_set[stripe], 1, 1'b1);
+      start_stripe(stripe);
+      while (param_index < stripe_first[stripe] + beats[i])
+        @(posedge core_clk);
+      note($sformatf("APB reset after %0d parameter beats", beats[i]));
+      pulse_resets(1'b0, 1'b1, reset_length_ns);
+      apb_last_drive = $realtime;
+      read_status(status);
+      if (status !== STATUS_BUSY)
+        fail($sformatf("STATUS reads %h after an APB reset during a stripe", status));
+      repeat (gaps[i]) @(posedge core_clk);
+      if (latent_index >= stripe_end[stripe])
+        fail("bench: the stripe ended before its core reset");
+      note($sformatf("core reset %0d core cycles after the APB reset", gaps[i]));
+      pulse_resets(1'b1, 1'b0, reset_length_ns);
+      repeat (8) @(posedge apb_pclk);
+      read_status(status);
+      if (!status[8])
+        fail($sformatf("START_LOST is 0 eight APB cycles after a core reset that cut a stripe (STATUS %h)",
+                       status));
+      wait_idle(0, "core reset after an APB reset");
+      check_start_lost(1'b1, "an APB reset, then a core reset that cut the stripe");
+    end
+
+    // a clean decode afterwards
+    decode("latency");
+    check_start_lost(1'b0, "a clean decode");
+  endtask
+
   // Put the block into an arbitrary state: registers, weights and perhaps a running stripe.
   task automatic scramble(input int round);
     int stripe;
@@ -1377,6 +1417,7 @@ module epd_tb;
       "reset_core":    run_reset_core();
       "reset_apb":     run_reset_apb();
       "reset_both":    run_reset_both();
+      "reset_apb_core": run_reset_apb_core();
       "apb":           run_apb();
       "replies":       run_replies();
       "stagger":       run_stagger();
