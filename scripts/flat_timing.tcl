@@ -326,6 +326,70 @@ if {[catch {
 
   progress "timed setup and hold"
 
+  # Time scan_en to every scan flop
+  # In the shift mode scan_en is a timed input, so every SE pin, in the slices
+  # and at the top, must end a scan_en path within the port's budget. An SE
+  # pin held by case analysis carries no path and fails here.
+  if {$mode eq "shift"} {
+    set enable_port [get_ports -quiet scan_en]
+    set first_path [lindex [find_timing_paths -from $enable_port -path_delay max] 0]
+    if {![llength $enable_port] || $first_path eq ""} {
+      fail "scan_enable no timed path from scan_en"
+    } else {
+      set port_arrival [get_property [lindex [get_property $first_path points] 0] arrival]
+      set enable_pins 0
+      set untimed {}
+      set worst ""
+      set enable_lines {}
+      set insertion [dict create]
+      foreach cell [all_registers -cells] {
+        set pin [get_pins -quiet [get_full_name $cell]/SE]
+        if {![llength $pin]} continue
+        incr enable_pins
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack > 1e20} {
+          lappend untimed [get_full_name $pin]
+          continue
+        }
+        set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) - $port_arrival}]
+        set level [expr {[regexp {^(u_slice_\d+)/} [get_full_name $pin] -> slice] ? $slice : "top"}]
+        dict lappend insertion $level $arrival
+        lappend enable_lines [list $slack $arrival [get_full_name $pin]]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name $pin]]
+        }
+      }
+      set report_lines [list [format "%10s %10s  %s" slack insertion pin]]
+      foreach entry [lrange [lsort -real -index 0 $enable_lines] 0 49] {
+        lappend report_lines [format "%10.2f %10.2f  %s" {*}$entry]
+      }
+      foreach pin $untimed {
+        lappend report_lines [format "%10s %10s  %s" untimed - $pin]
+      }
+      foreach level [lsort -dictionary [dict keys $insertion]] {
+        set values [dict get $insertion $level]
+        say [format "info scan_enable %s insertion %.1f to %.1f ps at %d SE pins" $level \
+          [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+      }
+      write_report scan_enable.rpt "[join $report_lines \n]\n"
+      if {!$enable_pins} {
+        fail "scan_enable found no scan flop"
+      } elseif {$worst eq ""} {
+        fail "scan_enable reaches none of $enable_pins SE pins"
+      } else {
+        say [format "scan_enable %d of %d SE pins timed, worst slack %.2f ps at %s" \
+          [expr {$enable_pins - [llength $untimed]}] $enable_pins {*}$worst]
+        if {[llength $untimed]} {
+          fail "scan_enable [llength $untimed] of $enable_pins SE pins carry no scan_en path, see scan_enable.rpt"
+        }
+        if {[lindex $worst 0] < 0} {
+          fail [format "scan_enable slack %.2f ps at %s" {*}$worst]
+        }
+      }
+    }
+    progress "timed scan_en"
+  }
+
   # Report latency and skew per clock
   # report_clock_latency covers every register clock pin, the slices'
   # registers and SRAM clock pins included, from both edges of the source.

@@ -103,6 +103,14 @@ foreach driver [sta::net_driver_pins $clock_net] {
   }
 }
 END
+cat > "$bad/enable_held.sdc" <<'END'
+# Bad input for flat timing: scan_en held high, so no SE pin is timed
+set_case_analysis 1 [get_ports scan_en]
+END
+cat > "$bad/enable_late.sdc" <<'END'
+# Bad input for flat timing: scan_en settles 9,900 ps into the shift cycle
+set_input_delay -clock core_clk -max 9900 [get_ports scan_en]
+END
 
 # Check the inputs that stop a run before sta
 expect missing_spef 'FAIL missing .*slice_no_ff/parasitics/FF\.spef' -- \
@@ -131,6 +139,20 @@ cat "$bad"/{tight_constraints,lost_parasitics,garbled_reports,crash}.result
 expect late_slice '^flat_timing: func FF FAIL skew_budget u_slice_3 D \+[0-9.]+ ps outside' -- \
   FLAT_SLICE_OUT="$signoff_slice" FLAT_TOP_OUT="$signoff_top" FLAT_LIBS="$signoff_libs" \
   FLAT_ALLOW_NO_TOP_SPEF=0 FLAT_CORNERS=FF FLAT_EXTRA_SDC="$bad/late_slice.sdc" || failures=$((failures + 1))
+
+# Check the scan_en paths in the shift mode on the sign-off inputs
+expect enable_held '^flat_timing: shift SS FAIL scan_enable' -- \
+  FLAT_SLICE_OUT="$signoff_slice" FLAT_TOP_OUT="$signoff_top" FLAT_LIBS="$signoff_libs" \
+  FLAT_ALLOW_NO_TOP_SPEF=0 FLAT_MODES=shift FLAT_EXTRA_SDC="$bad/enable_held.sdc" \
+  > "$bad/enable_held.result" &
+expect enable_late '^flat_timing: shift SS FAIL scan_enable slack -[0-9.]+ ps' -- \
+  FLAT_SLICE_OUT="$signoff_slice" FLAT_TOP_OUT="$signoff_top" FLAT_LIBS="$signoff_libs" \
+  FLAT_ALLOW_NO_TOP_SPEF=0 FLAT_MODES=shift FLAT_EXTRA_SDC="$bad/enable_late.sdc" \
+  > "$bad/enable_late.result" &
+for job in $(jobs -p); do
+  wait "$job" || failures=$((failures + 1))
+done
+cat "$bad"/enable_{held,late}.result
 
 if (( failures )); then
   progress "FAIL $failures cases did not fail as expected"

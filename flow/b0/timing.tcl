@@ -36,11 +36,13 @@ foreach corner {slow fast} {
 }
 
 # Report each mode as sign-off holds it
-# read_slice_corners frees scan_en for the flow's repair, so each SDC is read
-# again as it stands.
+# read_slice_corners frees scan_en for the flow's repair and bounds it by a
+# max delay, which a new SDC read leaves in place, so the bound is removed
+# before each SDC is read again as it stands.
 set sdc_dir [file dirname $::env(SLICE_SDC)]
 set misses 0
 foreach mode {func shift} {
+  unset_path_exceptions -from [get_ports scan_en]
   read_sdc $sdc_dir/epd_slice_$mode.sdc
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]

@@ -17,10 +17,6 @@ set_max_delay 888.8 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_c
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 
-# Scan enable
-# scan_en is high through the whole shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -45,7 +41,9 @@ set_max_delay 444.4 -ignore_clock_latency -from [get_ports {core_rst_n apb_prese
 set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
 
 # Every port, half of its clock's period
-# Chain 4 holds the APB registers, so its ports count from apb_pclk.
+# scan_en is timed to every scan flop, the slices' included, so the tester
+# may change it half a period before a capturing edge. Chain 4 holds the APB
+# registers, so its ports count from apb_pclk.
 set core_in [get_ports {latent_valid latent_data* param_ready hyper_valid hyper_data* scan_en}]
 set core_out [get_ports {latent_ready param_valid param_data* hyper_ready}]
 for {set chain 0} {$chain < 45} {incr chain} {

@@ -8,10 +8,6 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Scan enable
-# scan_en is high through the whole shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 # Each input is driven by a buffer of the top's channel, and each output
 # drives about 50 um of channel wire and the first top buffer (10 fF).
@@ -65,8 +61,15 @@ set control [get_ports {core_rst_n slice_id*}]
 set_input_delay {*}$outside -max $budget $control
 set_input_delay {*}$outside -min 0 $control
 
+# Scan enable
+# scan_en is timed to every scan flop. It reaches the slice after the top's
+# port budget (5,000 ps) and up to 1,500 ps of the top's buffer tree, which
+# leaves the slice its last 3,500 ps.
+set_input_delay {*}$outside -max 6500 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
 # Scan chains
-set scan_in [get_ports {scan_en scan_in*}]
+set scan_in [get_ports scan_in*]
 set_input_delay {*}$outside -max $budget $scan_in
 set_input_delay {*}$outside -min 0 $scan_in
 set_output_delay {*}$outside -max $budget [get_ports scan_out*]
