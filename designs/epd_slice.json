@@ -60,7 +60,6 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=reset_apb_core",
       "+test=apb",
       "+test=replies",
       "+test=replies +seed=2",

@@ -1415,7 +1415,10 @@ module epd_tb;
       "stalls":        run_stalls();
       "slice_weights": run_slice_weights();
       "reset_core":    run_reset_core();
-      "reset_apb":     run_reset_apb();
+      "reset_apb": begin
+        run_reset_apb();
+        run_reset_apb_core();
+      end
       "reset_both":    run_reset_both();
       "reset_apb_core": run_reset_apb_core();
       "apb":           run_apb();
