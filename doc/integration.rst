@@ -132,7 +132,12 @@ clock          func      shift     uncertainty, setup / hold
 =============  ========  ========  ==========================
 
 The two clocks are asynchronous, and every crossing between them is inside
-the EPD. All corners are timed with 5% on-chip variation.
+the EPD. All corners are timed with 5% on-chip variation. If you run the
+clocks at other rates, the ``core_clk`` period must be at most a third of the
+``apb_pclk`` period in the func mode, because an APB reset must stop the core
+side of the START and weight-word handshakes (up to four ``core_clk`` cycles)
+before it clears the registers that they read (at least two ``apb_pclk``
+cycles after the pin).
 
 The insertion delay below is the mean clock arrival at the top's own
 registers, from the sessions that write the hand-off Liberty on the flow's

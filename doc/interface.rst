@@ -60,7 +60,9 @@ Registers
 
 The APB port has no wait states except where noted. An address that is not
 in the table, unaligned addresses included, reads 0 and ends with PSLVERR.
-CONFIG, WADDR and WDATA0 to WDATA3 reset to 0, STATUS to BUSY alone.
+Bits not listed read 0, and writes to them are ignored. A write to ID, or to
+CTRL with bit 0 at 0, changes nothing and ends without PSLVERR. CONFIG, WADDR
+and WDATA0 to WDATA3 reset to 0, STATUS to BUSY alone.
 
 =======  =========  ======  =========================================================
 offset   name       access  fields
@@ -79,13 +81,17 @@ offset   name       access  fields
 A write of WDATA3 sends the 128-bit word to the weight store of slice SLICE,
 or of every slice when ALL is 1, at word WORD, and then adds one to WORD
 (modulo 256). The write holds PREADY low until the core domain has
-acknowledged the word, a few cycles of each clock. Offsets 0x010 to 0x020 are
-the weight window.
+acknowledged the word, a few cycles of each clock. The weight window is the
+five registers at 0x010 to 0x020, and an unaligned address is never in it.
 
 BUSY is set in the cycle in which a START write completes, and cleared only
 when the core domain reports, through a fresh request and acknowledge, that it
 is out of reset, idle and has no start pending. It also reads 1 while the core
-is in reset, and from an APB reset until the core's first report.
+is in reset, and from an APB reset until the core's first report. BUSY reads 0
+at most 145 ``core_clk`` cycles plus 5 ``apb_pclk`` cycles after the last
+latent beat of a stripe is accepted, and at most 4 ``core_clk`` cycles plus 7
+``apb_pclk`` cycles after a reset is released with the core idle, counted to
+the end of the STATUS read.
 
 Where requests meet
 -------------------
@@ -96,7 +102,7 @@ case                                             outcome
 any access to the weight window while BUSY       ends with PSLVERR; weights and the window registers unchanged; WEIGHT_REJECTED set
 START while BUSY, or with ROWS = 0               ends with PSLVERR; ignored
 CONFIG write while BUSY                          ends with PSLVERR; CONFIG unchanged
-WDATA3 write waiting for its acknowledge         ends once acknowledged; a core reset meanwhile ends it with PSLVERR and sets WEIGHT_REJECTED
+WDATA3 write waiting for its acknowledge         ends once acknowledged; a core reset meanwhile ends it with PSLVERR and sets WEIGHT_REJECTED, after which WORD is unchanged, WDATA3 keeps the written value, and the addressed word holds its old or its new contents
 START whose stripe is lost to a core reset       START_LOST set; BUSY clears once the core reports idle
 hyper writes against the slices' query reads     the query-store entry of a position is written only after its previous occupant has been read for the last time; hyper_ready is low until then
 param_ready low                                  the gather holds its beat; positions behind it finish and wait in the slices' output buffers; no data is lost
@@ -122,8 +128,8 @@ slice, and the other domain's copy of the reset.
 ==========================  ==============================================================================
 reset                       effect
 ==========================  ==============================================================================
-``core_rst_n`` alone        the stripe, every slice and the weight-word handshake are cleared; ``latent_ready``, ``hyper_ready`` and ``param_valid`` are low from the first core edge at which the synchronized reset is seen until the first edge after it is released; the APB side clears its pending request, sets START_LOST if a START was pending or running, and holds BUSY until the core reports idle; weights already in the stores are kept
-``apb_presetn`` alone       APB registers return to their reset values with BUSY = 1; a running stripe continues; BUSY clears once the core reports idle
+``core_rst_n`` alone        the stripe, every slice and the weight-word handshake are cleared; ``latent_ready``, ``hyper_ready`` and ``param_valid`` are low from the first core edge at which the synchronized reset is seen until the first edge after it is released; the APB side clears its pending request, sets START_LOST if a START was pending or running, and holds BUSY until the core reports idle; a stripe counts as running until BUSY reads 0; weights already in the stores are kept
+``apb_presetn`` alone       APB registers return to their reset values with BUSY = 1; a running stripe continues; BUSY clears once the core reports idle; a START written less than one ``core_clk`` cycle before the pin falls, or later, may be dropped, without START_LOST, and an earlier one runs as programmed; a WDATA3 write waiting for its acknowledge ends, the addressed word holds its old or its new contents, and no other word changes
 both                        as both rows; whether START_LOST is set for a stripe that both resets cut is free
 ==========================  ==============================================================================
 

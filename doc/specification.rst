@@ -366,7 +366,10 @@ that ``p`` waits for (that of the previous position of its tile) is valid at
 the latent port, to the edge at which the last parameter beat of ``p`` is
 taken. It is measured with no other position in flight and ``param_ready``
 high. Because it starts at the first valid cycle and not at acceptance, a
-wait at the latent port is counted.
+wait at the latent port is counted. For column 0 the window of (r, 0) needs
+no latent newer than that of (r-1, 3), but the positions (r-1, 4) to
+(r-1, 15) of the tile come between in port order, so without contention the
+count starts at the latent of (r-1, 15).
 
 The bound follows from the tile interleave. The positions of a tile are
 256 cycles apart (four tiles at 64 cycles). That loop holds the latency and
@@ -440,6 +443,11 @@ The two clocks are asynchronous. In the func mode ``scan_en`` is low. In the
 shift mode it is high and both clocks run at 10 ns. The clock uncertainty is
 27 ps for setup and 8 ps for hold in both modes, and all corners are timed
 with 5% on-chip variation.
+
+In the func mode the ``core_clk`` period must be at most a third of the
+``apb_pclk`` period, because an APB reset must stop the core side of the START
+and weight-word handshakes (up to four ``core_clk`` cycles) before it clears
+the registers that they read (at least two ``apb_pclk`` cycles after the pin).
 
 The ``core_clk`` tree of the top runs from the elbow up the west arm and
 along the strip to the clock pin of each slice, at the middle of its port
@@ -680,7 +688,8 @@ control marks it valid, and no data bit is sampled while it changes.
      - apb_pclk
      - core_clk
      - qualified
-     - held while BUSY, sampled under the synchronized start request
+     - held while BUSY and sampled under the synchronized start request,
+       which needs the clock ratio of Clocks and resets
    * - ``core_active``
      - core_clk
      - apb_pclk
@@ -700,7 +709,8 @@ control marks it valid, and no data bit is sampled while it changes.
      - apb_pclk
      - core_clk
      - qualified
-     - held in APB registers while the request is high
+     - held in APB registers while the request is high, which needs the
+       clock ratio of Clocks and resets
 
 ``core_active`` is high while the core is in reset, a stripe is running or a
 weight word is pending. BUSY is the OR of the start request, its
