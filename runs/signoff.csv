@@ -49,13 +49,13 @@ epd_slice,cell_area_um2,7327.84
 epd_slice,core_area_um2,22181.8
 epd_slice,die_area_um2,23565.9
 epd_slice,excepted_endpoints,0
-epd_slice,exceptions,2
+epd_slice,exceptions,1
 epd_slice,hold_slack_ns,0.012159
 epd_slice,period_ns,0.8888
 epd_slice,power_mw,37.5866
 epd_slice,setup_slack_ns,0.039049
 epd_slice,synth_cells,47934
-epd_slice,timed_endpoints,25948
+epd_slice,timed_endpoints,32080
 epd_slice,wire_length_um,283639
 epd_slice_b0,bench_cycles,16445
 epd_slice_b0,bench_lanes,8
