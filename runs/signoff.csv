@@ -67,11 +67,11 @@ epd_slice_b0,cell_area_um2,7327.84
 epd_slice_b0,core_area_um2,22181.8
 epd_slice_b0,die_area_um2,23565.9
 epd_slice_b0,excepted_endpoints,0
-epd_slice_b0,exceptions,2
+epd_slice_b0,exceptions,1
 epd_slice_b0,hold_slack_ns,0.012171
 epd_slice_b0,period_ns,0.8888
 epd_slice_b0,power_mw,37.5916
 epd_slice_b0,setup_slack_ns,0.03912
 epd_slice_b0,synth_cells,47945
-epd_slice_b0,timed_endpoints,25948
+epd_slice_b0,timed_endpoints,32080
 epd_slice_b0,wire_length_um,283724
