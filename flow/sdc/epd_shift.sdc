@@ -62,3 +62,20 @@ set_input_delay {*}$apb -max 5000 $apb_in
 set_input_delay {*}$apb -min 0 $apb_in
 set_output_delay {*}$apb -max 5000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
+
+# Scan enable of both domains
+# scan_en also reaches the APB domain's scan flops, so it is timed from each
+# clock at half its period. Each clock's copy is cut from the SE pins of the
+# other clock's flops, where the crossing bounds above would otherwise time
+# it against the other clock's edge. A netlist from before scan insertion has
+# no SE pins, and then no cut.
+set_input_delay {*}$apb -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
+set core_enable [get_pins -quiet -of_objects [all_registers -cells -clock core_clk] -filter "lib_pin_name == SE"]
+set apb_enable [get_pins -quiet -of_objects [all_registers -cells -clock apb_pclk] -filter "lib_pin_name == SE"]
+if {[llength $core_enable]} {
+  set_false_path -from [get_clocks apb_pclk] -to $core_enable
+}
+if {[llength $apb_enable]} {
+  set_false_path -from [get_clocks core_clk] -to $apb_enable
+}
