@@ -114,9 +114,12 @@ uncertainty. Every minimum delay is 0 ps.
      - 5,000 ps
 
 In the func mode ``scan_en`` is held low by case analysis. In the shift mode
-it is held high, both clocks run at 10 ns, and every port gets half of its
-clock's period (5,000 ps). Sign-off drives every input with a BUFx2 and loads
-every output with 5 fF.
+both clocks run at 10 ns and every port gets half of its clock's period
+(5,000 ps). ``scan_en`` is then timed from its pin to every scan flop, the
+slices' included, from each of the two clocks for its own flops, so your
+tester may change it up to 5,000 ps after an edge of either clock at its pin.
+Its insertion delay is given in Clocks. Sign-off
+drives every input with a BUFx2 and loads every output with 5 fF.
 
 The reset pins are asynchronous. Their paths to the synchronizers are bounded
 to 444.4 ps by ``set_max_delay`` and have no hold check.
@@ -151,6 +154,14 @@ SS       680.8 ps  125.5 ps
 TT       517.9 ps  98.5 ps
 FF       422.4 ps  82.4 ps
 =======  ========  ========
+
+``scan_en`` has no clock of its own. At SS it reaches the slice's scan flops
+at most 2.21 ns after the slice pin (sign-off of the A0 slice, slack
++1.16 ns against the slice's 3,500 ps). From the top's pin, a development
+run of flat timing on the top's repaired placement, without the top's wire
+parasitics, gives 0.25 to 0.44 ns to the top's own scan flops and 0.43 to
+2.66 ns to the slices' flops. These are estimates, since the routed top with
+this constraint has not been timed yet.
 
 The top's port registers lie within the 44.4 ps (5% of the period) that
 sign-off allows around their mean at every corner, and every clock pin is

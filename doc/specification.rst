@@ -963,6 +963,19 @@ ends and holds one domain only. A ``core_clk`` flop at its end would capture
 from an ``apb_pclk`` flop across an unrelated clock tree and could lose a bit
 in shift.
 
+``scan_en`` has no retiming register. It reaches the scan flops through
+buffers, the top's tree from its pin to its own flops and to each slice pin,
+and in each slice a chain of about 20 buffers that the resizer built from
+that pin. In the shift mode it is timed like the other
+inputs, from half a period (5,000 ps) after the edge at the pin to the next
+edge at every SE pin, from ``core_clk`` to the core flops and from
+``apb_pclk`` to the APB chain's flops. The top's tree may take 1,500 ps of that to a slice
+pin, so the slice's shift constraints give ``scan_en`` an input delay of
+6,500 ps, and the slice keeps 3,500 ps. Flat timing in the shift mode times
+the whole path, from the pin to the SE pin of every scan flop of both levels.
+The flow frees ``scan_en`` in its own repair with looser bounds (4 ns from
+the top's pin, 6.5 ns from the slice pin) that no sign-off check uses.
+
 No chain ends on a synchronizer's first stage. Where a first stage is on a
 chain, the next bit is its second stage, because the first stage must drive
 nothing but the second. A0 has no clock gates (see Clock gating cost), and
