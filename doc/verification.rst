@@ -43,7 +43,7 @@ Runs
      - core reset alone in mid-traffic at four offsets within a cycle, at the minimum length; START_LOST; a core reset during a weight-word write; a stripe of 513 rows cut by a reset; then a clean decode
    * - ``+test=reset_apb``
      - workload, short
-     - APB reset alone during a decode, which must finish; BUSY until the core reports; window accesses with PSLVERR; an access in the first cycle after the reset
+     - APB reset alone during a decode, which must finish; BUSY until the core reports; window accesses with PSLVERR; an access in the first cycle after the reset; then three stripes, each cut by a core reset 50 to 3,000 cycles after an APB reset, which must set START_LOST
    * - ``+test=reset_both``
      - workload, short
      - both resets from scrambled states, swept in 0.83 ns steps over a START and over a weight-word write; no stray stripe; then a clean decode
