@@ -6,13 +6,18 @@ The Antisana-EPD is the attention entropy-parameter decoder of a learned-image d
 
 ## Status
 
-Release 1.2 (commit `1584e2e`, tag `release-1.2`) is signed off. One `make signoff SIGNOFF_FLAGS=--release` in a clean clone of that commit, with the locked limits beside it and no `build/` folder, began and ended in one session with nothing else on the machine. It gave SIGNOFF PASS at `epd_slice` (29 passed), `epd_slice_b0` (30), `epd` (30) and `epd_b0` (31). Flat timing of both steppings, the base-layer XORs, the B0 checks' bad inputs, the project's checks at both levels, the hand-off views, the scan shift and the four-state reset simulation passed in the same run. It took 4 h 17 min (01:54 to 06:11) on a 15-core AMD EPYC (runs/release-1.2.rst).
+Release 1.2 (commit `1584e2e`) is the last signed-off release. One `make signoff SIGNOFF_FLAGS=--release` in a clean clone of that commit gave SIGNOFF PASS at `epd_slice` (29 passed), `epd_slice_b0` (30), `epd` (30) and `epd_b0` (31), with every other step passing (runs/release-1.2.rst).
 
-Its top equals top-10's (runs/top-10.rst), which was built from an empty `build/epd` on the same host in the session before, down to the final DEF. The slice equals release 1.1's, database for database. This answers issue 19, whose clean build of release 1.1 stopped in the top's respace stage: the top's place and repair stages no longer run `optimize_mirroring`, which flipped other cells from run to run, and the respace stage now repairs its own rule markers. `signoff/pending` is empty.
+Main has since taken two changes of issue 27, which release 1.2 lacks, and the documents of issue 28:
+
+- The APB register file keeps its record of a started stripe through an APB reset alone, so a core reset that later cuts the stripe sets START_LOST (`6454f9b`). The bench's `reset_apb` run tests it and fails on the earlier RTL.
+- The shift mode times `scan_en` from its pin to every scan flop: at the top from each clock's 5,000 ps input delay, in each slice from a 6,500 ps input delay, and in flat timing across both levels, which fails where an SE pin carries no `scan_en` path or misses (`9d4e0c1`, `4c83e08`).
+
+The slices are untouched by the RTL change. At these commits the A0 and B0 slices were signed off again on a slower host (runs/issue-27.rst): SLICE_STATUS The top has to be laid out again, and its flow was stopped in the balance stage so that the work could land. The tops of both steppings have no layout or sign-off at these commits, so the top's columns below are release 1.2's and do not hold the mend. `signoff/pending` is empty, since no check has failed at these commits.
 
 ## Targets
 
-The figures come from release 1.2's sign-off runs and checks (runs/release-1.2.rst). Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates. B0 differs from A0 only inside the slice, so its top shares A0's top figures except where a row gives its own.
+The figures come from release 1.2's sign-off runs and checks (runs/release-1.2.rst). The slices' figures were the same in this session's sign-off runs, except the timed endpoints with `scan_en` timed in the shift mode (runs/issue-27.rst). Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates. B0 differs from A0 only inside the slice, so its top shares A0's top figures except where a row gives its own.
 
 | target | limit | A0 slice | A0 top | B0 slice | B0 top | source |
 |---|---|---|---|---|---|---|
@@ -42,10 +47,11 @@ The mutant figures differ between the levels because each level's run draws its 
 
 ## Open
 
-Nothing is in `signoff/pending`. These limits stand, and none of them is a failing check:
+Nothing is in `signoff/pending`. These items stand, and none of them is a failing check:
 
-- Main carries one change to the top flow after the release, `3c0026e`, which merges the procedures that the reroute, balance, tree and respace stages shared as copies. The tree and balance stages, run whole on release 1.2's build, gave its databases byte for byte, and the reroute and respace stages, run in part, its lines (runs/release-1.2.rst), but no whole clean build has run at that commit yet.
-- Repeatability was shown on one host only (runs/release-1.2.rst). The top built twice from an empty `build/epd`, in two sessions at commits that differ in no stage input, gave the same DEF at every stage, and the slice gave the same databases as release 1.1's. A build on another host has not been compared.
+- Issue 27 is not closed. The A0 top has to be laid out again with the APB mend, and both tops signed off, flat timing run on them with `scan_en` free, and the project's other checks and the hand-off views rerun. The top's share of the `scan_en` budget (1,500 ps to each slice pin) is checked only by flat timing, which so far ran on the top's repaired placement without its parasitics. `flat_timing_bad.sh`'s two `scan_en` cases have not run on sign-off inputs.
+- Main also carries `3c0026e`, which merges the procedures that the reroute, balance, tree and respace stages shared as copies. Its top flow ran this session through the reroute stage, but no whole top has been built with it.
+- Repeatability was shown on one host only (runs/release-1.2.rst). The top built twice from an empty `build/epd`, in two sessions at commits that differ in no stage input, gave the same DEF at every stage, and the slice gave the same databases as release 1.1's. This session's A0 slice, built on a 2.0 GHz Intel Xeon, gave the same sign-off figures as release 1.2's, but no database of that release was at hand to compare byte for byte (runs/issue-27.rst).
 - The respace stage routes its nets among held wires, whose corner and line-end rules its router does not see. On this layout it clears the rule check in its second attempt, and it stops after four. Layouts other than top-09's and this one have not been tried.
 - The DRC deck runs on a fifth of each die's 10 um windows (the tool's draw): 49 of 242 on the slice and 1,300 of 6,498 on the top. The other windows are not checked by it.
 - Every slack and power figure is an estimate on the typical-only SRAM Liberty.
@@ -63,7 +69,7 @@ make handoff        # GDS, LEF, Liberty per corner, netlists, SPEF and SDC of bo
 make checks-bad     # show that each of the project's own checks fails on a bad input
 ```
 
-A release is built with `make signoff SIGNOFF_FLAGS=--release` in a clean checkout whose `build/` is empty. On this machine (15 cores, 47 GB) it takes about 4.3 hours. `build/logs/signoff/host.txt` records the host's CPU, memory and tool versions, and each step's log lies beside it.
+A release is built with `make signoff SIGNOFF_FLAGS=--release` in a clean checkout whose `build/` is empty. On a 15-core AMD EPYC with 47 GB it took about 4.3 hours. On a 15-core Intel Xeon at 2.0 GHz the slice flow took 91 minutes and the top's reroute stage 3.1 times as long as on the AMD host, so a whole release would not fit a session there. `build/logs/signoff/host.txt` records the host's CPU, memory and tool versions, and each step's log lies beside it.
 
 Each flow stage is redone only when the content of its inputs or its command changes. The placer and router repeat exactly only at a fixed thread count, so the counts are pinned: the slice flow at 6 threads (`SLICE_THREADS`), the top at 6 (`TOP_CORES`), the top's reroute, balance and ECO stages at 12 (`TOP_ROUTE_CORES`, `TOP_ECO_CORES`) and its respace route at 8 (`TOP_RESPACE_CORES`). What was seen to repeat, and what was not, is in runs/release-1.2.rst.
 
