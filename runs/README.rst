@@ -210,3 +210,13 @@ this file.
      - 0 (top, in 1,300 of 6,498 windows); 0 routing markers; LVS clean
      - 4,463 (top), 7,328 (slice)
      - release-1.2.rst
+   * - issue-27
+     - epd_slice, epd_slice_b0, epd
+     - slices signed off again with scan_en timed in shift (epd_slice SIGNOFF PASS, epd_slice_b0 SIGNOFF PASS); top through reroute, balance stopped
+     - +39.0 (slice, signoff); +54.1 (top after reroute, extracted)
+     - 0
+     - +12.2 (slice, signoff); -6.8 (top after reroute, FF, before balance)
+     - 0
+     - 0 (slice, in 49 of 242 windows); top not run
+     - 7,328 (slice)
+     - issue-27.rst

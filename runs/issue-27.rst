@@ -151,7 +151,24 @@ no longer an exception. Each level's figures were written by a run of
 ``4e5d7e2``), and each slice's whole sign-off was run again with
 ``--release``:
 
-SLICE_RESULTS
+.. code-block:: text
+
+   make signoff-slice SIGNOFF_FLAGS=--release SIGNOFF_JOBS=3
+   PASS  slack        36 of 36 items passed, 1512 s
+   PASS  drc          3 of 3 items passed, 4743 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS epd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   make b0-signoff-slice SIGNOFF_FLAGS=--release SIGNOFF_JOBS=3
+   PASS  slack        36 of 36 items passed, 1783 s
+   PASS  drc          3 of 3 items passed, 4649 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS epd_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both ran with ``lock`` passing, beside the top's flow, and B0's setup
+(+39.1 ps), hold (+12.2 ps) and power (37.59 mW) equal release 1.2's.
 
 The top's flow ran beside them from the A0 slice's views:
 
@@ -168,10 +185,23 @@ repair      184       92
 cts         177       71
 route       954       423
 reroute     6,025     1,922
-balance     BALANCE   1,678
+balance     stopped   1,678
 ==========  ========  ==============================================
 
-TOP_RESULTS
+The top's database after the reroute stage, extracted, as the balance
+stage read it (``build/epd/logs/balance.log``):
+
+.. code-block:: text
+
+   top: after the reroute, extracted, slow corner, setup 54.1 ps (total 0.0 ps), hold -3.1 ps (total -3.1 ps)
+   top: after the reroute, extracted, fast corner, setup 210.7 ps (total 0.0 ps), hold -6.8 ps (total -23.5 ps)
+   top: balance, 904 hops, worst load slew 439.7 ps, 56 over the 320 ps limit, none spaced
+
+The balance stage set its chains (balancing to 739.3 ps) and was stopped
+at 01:29, 62 minutes in, in its detailed route's first optimization
+iteration, so that the slices' sign-offs and a CI run could finish before
+landing. The hold and slew misses above are the ones that the balance and
+ECO stages repair. Whether this top closes as release 1.2's did is open.
 
 Not run
 -------

@@ -13,7 +13,7 @@ Main has since taken two changes of issue 27, which release 1.2 lacks, and the d
 - The APB register file keeps its record of a started stripe through an APB reset alone, so a core reset that later cuts the stripe sets START_LOST (`6454f9b`). The bench's `reset_apb` run tests it and fails on the earlier RTL.
 - The shift mode times `scan_en` from its pin to every scan flop: at the top from each clock's 5,000 ps input delay, in each slice from a 6,500 ps input delay, and in flat timing across both levels, which fails where an SE pin carries no `scan_en` path or misses (`9d4e0c1`, `4c83e08`).
 
-The slices are untouched by the RTL change. At these commits the A0 and B0 slices were signed off again on a slower host (runs/issue-27.rst): SLICE_STATUS The top has to be laid out again, and its flow was stopped in the balance stage so that the work could land. The tops of both steppings have no layout or sign-off at these commits, so the top's columns below are release 1.2's and do not hold the mend. `signoff/pending` is empty, since no check has failed at these commits.
+The slices are untouched by the RTL change. At these commits the A0 and B0 slices were signed off again on a slower host (runs/issue-27.rst): `make signoff-slice` and `make b0-signoff-slice` with `--release` gave SIGNOFF PASS at `epd_slice` (29 passed) and `epd_slice_b0` (30), after their runs recorded the 6,132 SE pins that the shift mode now times. The top has to be laid out again, and its flow was stopped in the balance stage so that the work could land. The tops of both steppings have no layout or sign-off at these commits, so the top's columns below are release 1.2's and do not hold the mend. `signoff/pending` is empty, since no check has failed at these commits.
 
 ## Targets
 
@@ -50,6 +50,7 @@ The mutant figures differ between the levels because each level's run draws its 
 Nothing is in `signoff/pending`. These items stand, and none of them is a failing check:
 
 - Issue 27 is not closed. The A0 top has to be laid out again with the APB mend, and both tops signed off, flat timing run on them with `scan_en` free, and the project's other checks and the hand-off views rerun. The top's share of the `scan_en` budget (1,500 ps to each slice pin) is checked only by flat timing, which so far ran on the top's repaired placement without its parasitics. `flat_timing_bad.sh`'s two `scan_en` cases have not run on sign-off inputs.
+- The slice flow still frees `scan_en` for its repair with a 6.5 ns bound, and the comment in `flow/scripts/load.tcl` still calls that the shift mode's budget, which is now 3,500 ps inside the slice. The bound does not bind (the slice's path takes 2.21 ns at SS), and any edit there reruns the whole slice, so it is left for the slice's next change.
 - Main also carries `3c0026e`, which merges the procedures that the reroute, balance, tree and respace stages shared as copies. Its top flow ran this session through the reroute stage, but no whole top has been built with it.
 - Repeatability was shown on one host only (runs/release-1.2.rst). The top built twice from an empty `build/epd`, in two sessions at commits that differ in no stage input, gave the same DEF at every stage, and the slice gave the same databases as release 1.1's. This session's A0 slice, built on a 2.0 GHz Intel Xeon, gave the same sign-off figures as release 1.2's, but no database of that release was at hand to compare byte for byte (runs/issue-27.rst).
 - The respace stage routes its nets among held wires, whose corner and line-end rules its router does not see. On this layout it clears the rule check in its second attempt, and it stops after four. Layouts other than top-09's and this one have not been tried.
