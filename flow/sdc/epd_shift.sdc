@@ -65,17 +65,21 @@ set_output_delay {*}$apb -min 0 $apb_out
 
 # Scan enable of both domains
 # scan_en also reaches the APB domain's scan flops, so it is timed from each
-# clock at half its period. Each clock's copy is cut from the SE pins of the
-# other clock's flops, where the crossing bounds above would otherwise time
-# it against the other clock's edge. A netlist from before scan insertion has
-# no SE pins, and then no cut.
+# clock at half its period. Each clock's copy reaches the other clock's SE
+# pins as a crossing, where the 888.8 ps bounds above would time it against
+# the other clock's edge; there it is bounded instead by one shift period,
+# which is what its own clock's copy has, less the clock insertion. The
+# crossings' hold cuts above cover these paths too. A netlist from before
+# scan insertion has no SE pins, and then no such bound.
 set_input_delay {*}$apb -max 5000 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 set core_enable [get_pins -quiet -of_objects [all_registers -cells -clock core_clk] -filter "lib_pin_name == SE"]
 set apb_enable [get_pins -quiet -of_objects [all_registers -cells -clock apb_pclk] -filter "lib_pin_name == SE"]
 if {[llength $core_enable]} {
-  set_false_path -from [get_clocks apb_pclk] -to $core_enable
+  # The APB copy of scan_en to the core's SE pins: one shift period
+  set_max_delay [get_property [get_clocks core_clk] period] -ignore_clock_latency -from [get_clocks apb_pclk] -to $core_enable
 }
 if {[llength $apb_enable]} {
-  set_false_path -from [get_clocks core_clk] -to $apb_enable
+  # The core copy of scan_en to the APB side's SE pins: one shift period
+  set_max_delay [get_property [get_clocks apb_pclk] period] -ignore_clock_latency -from [get_clocks core_clk] -to $apb_enable
 }
