@@ -188,6 +188,19 @@ reroute     6,025     1,922
 balance     stopped   1,678
 ==========  ========  ==============================================
 
+The next session, on the same kind of host and with ``build/`` kept, went
+on from the balance stage (``make epd`` at ``8e0f735``; the stages before it
+were up to date by their stamps):
+
+==========  ========  ==============================================
+stage       seconds   release 1.2, AMD host
+==========  ========  ==============================================
+balance     4,680     1,678
+eco         7,207     2,447
+respace     563       2,109
+gds         58        21
+==========  ========  ==============================================
+
 The top's database after the reroute stage, extracted, as the balance
 stage read it (``build/epd/logs/balance.log``):
 
@@ -197,11 +210,90 @@ stage read it (``build/epd/logs/balance.log``):
    top: after the reroute, extracted, fast corner, setup 210.7 ps (total 0.0 ps), hold -6.8 ps (total -23.5 ps)
    top: balance, 904 hops, worst load slew 439.7 ps, 56 over the 320 ps limit, none spaced
 
-The balance stage set its chains (balancing to 739.3 ps) and was stopped
-at 01:29, 62 minutes in, in its detailed route's first optimization
-iteration, so that the slices' sign-offs and a CI run could finish before
-landing. The hold and slew misses above are the ones that the balance and
-ECO stages repair. Whether this top closes as release 1.2's did is open.
+The first balance stage set its chains (balancing to 739.3 ps) and was
+stopped at 01:29, 62 minutes in, so that the slices' sign-offs and a CI run
+could finish before landing. The second ran whole. The flow's own figures
+on its own extraction, from each stage's log:
+
+.. code-block:: text
+
+   top: after the balance, extracted, slow corner, setup 26.9 ps (total 0.0 ps), hold 36.2 ps (total 0.0 ps)
+   top: after the balance, extracted, fast corner, setup 204.5 ps (total 0.0 ps), hold -4.7 ps (total -72.8 ps)
+   top: after the balance, 57 slew and 0 capacitance violators
+   top: eco, 44 port endpoints under the hold margin, 48 hold cells added
+   top: eco, 72 cells added (13 BUFx4f_ASAP7_75t_L, 9 BUFx6f_ASAP7_75t_L, 2 HB4xp67_ASAP7_75t_R, 48 HB1xp67_ASAP7_75t_R), 2 resized
+   top: eco, 0 markers left by the detailed route
+   top: eco, after, extracted, slow corner, setup 22.7 ps (total 0.0 ps), hold 39.5 ps (total 0.0 ps)
+   top: eco, after, extracted, fast corner, setup 193.1 ps (total 0.0 ps), hold 16.5 ps (total 0.0 ps)
+   top: eco, after, hops: worst load slew 390.8 ps, 1 over the 320 ps limit
+   top: respace, 1 signal nets over the 320 ps limit: 3 hops over the 300 ps target to space, 0 other nets to buffer
+   top: respace, route attempt 1 of 4
+   top: respace, 3 nets routed, 0 open, 0 router markers
+   top: respace, 0 rule markers on changed nets, 0 between held nets, in (67.5, 238.0) to (97.9, 460.6)
+   top: respace, after, extracted, 0 slew and 0 capacitance violators
+   top: respace, after, hops: worst load slew 299.5 ps, 0 over the 320 ps limit
+
+The respace stage was clean in its first attempt here (release 1.2's needed
+two). The B0 top (``make b0-top-gds``, 78 s) is this DEF streamed with the
+B0 slice; the B0 slice's abstract equals A0's (226 pins).
+
+.. image:: ../doc/pictures/epd_issue27.png
+   :width: 200
+
+The picture is drawn from this top's GDS with
+``flow/scripts/layout_picture.py`` (``PICTURE_NAME=epd_issue27
+PICTURE_SCALE=1.5 PICTURE_DEPTH=2 PICTURE_PREFIX=top``). It shows the same
+floorplan as release 1.2's, the hops on M7 in cyan over the west slices.
+
+A repeat of the B0 slice's ECO
+------------------------------
+
+A ``make b0-xor`` given ``B0_THREADS=3`` on its command line started the
+B0 slice's ECO stage again, since the thread count is part of each stage's
+stamp. That run was stopped before its route, and ``make b0-gds`` at the
+pinned 4 threads ran the stage again (2,636 s). Its routed DEFs
+(``eco_routed.def``, ``b0.def``) equal those of the session before byte
+for byte, so its stamp came out as before and the timing, GDS and views
+stages stayed up to date. The B0 slice signed off in the session before is
+the one that the B0 top reads.
+
+Sign-off runs of the tops
+-------------------------
+
+On the new layout, each top was signed off with every check but ``drc``,
+which takes about an hour at the top on the AMD host and would not have
+ended before landing here, and with ``--record``, since the shift mode's
+new endpoints move the recorded figures:
+
+.. code-block:: text
+
+   signoff run signoff/epd.toml -j 7 -D slice_views=... --only <all but drc> --record
+   PASS  slack        30 of 30 items passed, 1368 s
+   FAIL  constrained  18 of 19 items passed
+           fail crossings/shift: core_clk to apb_pclk: no bound on the paths to u_apb_core_reset.meta_rst_n$_DFF_P_/SE, u_apb_core_reset.rst_n$_DFF_P_/SE and 200 more; apb_pclk to core_clk: no bound on the paths to g_stages[0].g_first.u_broadcast_pipe.data_out[0]$_DFF_P_/SE, g_stages[0].g_first.u_broadcast_pipe.data_out[100]$_DFF_P_/SE and 4964 more
+   PASS  routing      6 of 6 items passed, 2018 s
+   SIGNOFF FAIL epd (not signed off): 27 passed; failed: constrained; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+   make b0-signoff-top SIGNOFF_FLAGS="--only <all but drc> --record"
+   SIGNOFF FAIL epd_b0 (not signed off): 28 passed; failed: constrained; not applicable: antenna, rebuilt, faults, record; not run: drc
+
+Cause: the shift constraints cut each clock's copy of ``scan_en`` from the
+other clock's SE pins by a full false path, and sign-off wants every
+crossing bounded ('signoff help timing', constrained: a full false path
+removes the bound). The development runs of the session before did not
+show it: an early run on the synthesized netlist has no SE pins, so the cut
+is not made there. ``9b1f105`` bounds those paths instead by one shift
+period, with ``set_max_delay -ignore_clock_latency``; the hold cuts between
+the clocks already cover them. An early run on the routed top
+(``signoff run signoff/epd.toml --early build/epd/final.odb``) then passed
+``constrained`` (19 of 19), ``exceptions`` and ``sdc``. No stage of the
+flow reads the shift constraints, so the layout stands.
+
+Figures of these runs, the same in both but power (B0 319.03 mW):
+
+.. code-block:: text
+
+   figures: synth_cells=16231 cell_area_um2=4450.9 wire_length_um=5.6942e+05 power_mw=318.99 setup_slack_ns=0.020213 hold_slack_ns=0.016508 timed_endpoints=28856 exceptions=15 excepted_endpoints=15892
 
 Not run
 -------

@@ -5,40 +5,40 @@ epd,bench_latency_cycles,192
 epd,bench_position_cycles,64
 epd,bench_workload_end_ns,22502.4
 epd,bench_workload_start_ns,7899.7
-epd,cell_area_um2,4461.28
+epd,cell_area_um2,4450.89
 epd,core_area_um2,636141
 epd,die_area_um2,643485
-epd,excepted_endpoints,388
-epd,exceptions,14
-epd,hold_slack_ns,0.015725
-epd,max_delays_ns,1.3332
+epd,excepted_endpoints,15892
+epd,exceptions,15
+epd,hold_slack_ns,0.016508
+epd,max_delays_ns,11.3332
 epd,period_ns,0.8888
 epd,position_lane_cycles,512
-epd,power_mw,318.9
-epd,setup_slack_ns,0.019647
-epd,synth_cells,16237
-epd,timed_endpoints,23688
-epd,wire_length_um,560492
+epd,power_mw,318.988
+epd,setup_slack_ns,0.020213
+epd,synth_cells,16231
+epd,timed_endpoints,28856
+epd,wire_length_um,569423
 epd_b0,bench_cycles,16445
 epd_b0,bench_lanes,8
 epd_b0,bench_latency_cycles,192
 epd_b0,bench_position_cycles,64
 epd_b0,bench_workload_end_ns,22502.4
 epd_b0,bench_workload_start_ns,7899.7
-epd_b0,cell_area_um2,4461.28
+epd_b0,cell_area_um2,4450.89
 epd_b0,core_area_um2,636141
 epd_b0,die_area_um2,643485
-epd_b0,excepted_endpoints,388
-epd_b0,exceptions,14
-epd_b0,hold_slack_ns,0.015725
-epd_b0,max_delays_ns,1.3332
+epd_b0,excepted_endpoints,15892
+epd_b0,exceptions,15
+epd_b0,hold_slack_ns,0.016508
+epd_b0,max_delays_ns,11.3332
 epd_b0,period_ns,0.8888
 epd_b0,position_lane_cycles,512
-epd_b0,power_mw,318.943
-epd_b0,setup_slack_ns,0.019647
-epd_b0,synth_cells,16237
-epd_b0,timed_endpoints,23688
-epd_b0,wire_length_um,560492
+epd_b0,power_mw,319.031
+epd_b0,setup_slack_ns,0.020213
+epd_b0,synth_cells,16231
+epd_b0,timed_endpoints,28856
+epd_b0,wire_length_um,569423
 epd_slice,bench_cycles,16445
 epd_slice,bench_lanes,8
 epd_slice,bench_latency_cycles,192
