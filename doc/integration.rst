@@ -116,8 +116,10 @@ uncertainty. Every minimum delay is 0 ps.
 In the func mode ``scan_en`` is held low by case analysis. In the shift mode
 both clocks run at 10 ns and every port gets half of its clock's period
 (5,000 ps). ``scan_en`` is then timed from its pin to every scan flop, the
-slices' included, from each of the two clocks for its own flops, so your
-tester may change it up to 5,000 ps after an edge of either clock at its pin.
+slices' included, from each of the two clocks: to that clock's own flops
+as a path of the clock, and to the other clock's flops within one shift
+period, so your tester may change it up to 5,000 ps after an edge of either
+clock at its pin.
 Its insertion delay is given in Clocks. Sign-off
 drives every input with a BUFx2 and loads every output with 5 fF.
 
@@ -155,13 +157,27 @@ TT       517.9 ps  98.5 ps
 FF       422.4 ps  82.4 ps
 =======  ========  ========
 
-``scan_en`` has no clock of its own. At SS it reaches the slice's scan flops
-at most 2.21 ns after the slice pin (sign-off of the A0 slice, slack
-+1.16 ns against the slice's 3,500 ps). From the top's pin, a development
-run of flat timing on the top's repaired placement, without the top's wire
-parasitics, gives 0.25 to 0.44 ns to the top's own scan flops and 0.43 to
-2.66 ns to the slices' flops. These are estimates, since the routed top with
-this constraint has not been timed yet.
+``scan_en`` has no clock of its own. Flat timing of the routed top with
+both levels' netlists and parasitics (``make flat-timing``, runs/issue-27.rst)
+gives its insertion from the top's pin:
+
+===========  ===================  ===================  ========
+SE pins      SS                   FF                   pins
+===========  ===================  ===================  ========
+top's own    951 to 1,446 ps      602 to 968 ps        5,168
+slices'      1,207 to 3,661 ps    752 to 2,607 ps      6,132 each
+===========  ===================  ===================  ========
+
+The latest pins are in ``u_slice_6``, whose SE pins are reached 1,611 to
+3,661 ps after the top's pin at SS. The whole path leaves +1,622 ps of slack
+at SS against the 5,000 ps budget. Inside the slice, the slice's sign-off
+gives at most 2.21 ns from the slice pin (slack +1.16 ns against the 3,500 ps
+that its shift constraints leave it). The top's share, up to each slice pin,
+is not reported on its own: it is at most the earliest arrival inside the
+slice, 1,207 to 1,611 ps, which for ``u_slice_4`` and ``u_slice_6`` is above
+the 1,500 ps that the slice's constraints assume. Flat timing, which times
+the whole path, is the check that binds. These figures rest on the
+typical-only SRAM Liberty and are estimates.
 
 The top's port registers lie within the 44.4 ps (5% of the period) that
 sign-off allows around their mean at every corner, and every clock pin is

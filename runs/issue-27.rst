@@ -295,12 +295,66 @@ Figures of these runs, the same in both but power (B0 319.03 mW):
 
    figures: synth_cells=16231 cell_area_um2=4450.9 wire_length_um=5.6942e+05 power_mw=318.99 setup_slack_ns=0.020213 hold_slack_ns=0.016508 timed_endpoints=28856 exceptions=15 excepted_endpoints=15892
 
+Flat timing and the project's checks
+------------------------------------
+
+``make flat-timing`` on the A0 top's sign-off outputs (netlists and SPEF of
+both levels), with the shift constraints of ``9b1f105``:
+
+.. code-block:: text
+
+   flat_timing: func SS setup wns 17.6 ps tns 0.0 ps failing 0 worst hyper_valid -> u_hyper_distribution.beat[2]$_SDFFE_PP0P_/D
+   flat_timing: func FF hold wns 12.2 ps tns 0.0 ps failing 0 worst u_slice_6/u_softmax.score_q[1][6]$_DFF_P_/QN -> u_slice_6/u_softmax.exponent_q[1][0]$_DFF_P_/SI
+   flat_timing: shift SS info scan_enable top insertion 950.5 to 1445.8 ps at 5168 SE pins
+   flat_timing: shift SS info scan_enable u_slice_0 insertion 1208.0 to 3258.1 ps at 6132 SE pins
+   flat_timing: shift SS info scan_enable u_slice_4 insertion 1503.4 to 3553.5 ps at 6132 SE pins
+   flat_timing: shift SS info scan_enable u_slice_6 insertion 1611.2 to 3661.3 ps at 6132 SE pins
+   flat_timing: shift SS info scan_enable u_slice_7 insertion 1206.6 to 3256.7 ps at 6132 SE pins
+   flat_timing: shift SS scan_enable 54224 of 54224 SE pins timed, worst slack 1622.28 ps at u_slice_6/u_control.weight_high[57]$_DFFE_PP_/SE
+   flat_timing: shift FF scan_enable 54224 of 54224 SE pins timed, worst slack 2606.05 ps at u_slice_6/u_control.weight_high[57]$_DFFE_PP_/SE
+   flat_timing: PASS
+
+Each slice lay within its skew window (D -11.0 to +15.4 ps at SS, -2.3 to
++16.8 ps at FF). ``make b0-flat-timing`` passed with the same figures but
+setup, +17.1 ps at func SS. The top's wires make ``scan_en`` much slower than the
+development run without them showed (top 0.25 to 0.44 ns, slices up to
+2.66 ns): the earliest SE pin inside ``u_slice_4`` and ``u_slice_6`` is
+reached 1,503 and 1,611 ps after the top's pin, so the top's tree to those
+slice pins may take more than the 1,500 ps that the slice's shift
+constraints leave it. The arrival at the slice pin itself is not reported.
+The whole path, which is what the port budget bounds, keeps +1,622 ps.
+
+``flat_timing_bad.sh`` with ``FLAT_BAD_CASES="enable_held enable_late"`` on
+the same sign-off inputs:
+
+.. code-block:: text
+
+   flat_timing_bad: enable_held failed as expected: flat_timing: shift SS FAIL scan_enable no timed path from scan_en
+   flat_timing_bad: enable_late failed as expected: flat_timing: shift SS FAIL scan_enable slack -2439.05 ps at u_slice_6/u_control.weight_high[59]$_DFFE_PP_/SE
+
+The project's checks and simulations, each passed:
+
+==============================  ====================================================
+target                          result
+==============================  ====================================================
+``make checks-top``             PASS: SLVT 6.0% by count; spares 2.59%, every point
+                                within 28.8 um; outline an L of 564.6 x 1,139.7 um;
+                                rails
+``make b0-top-xor``             PASS
+``make scan-shift`` (top)       PASS: 45 chains of 256 bits at ``apb_pclk`` phases
+                                0, 0.25, 0.5 and 0.75 (360 s)
+``make reset-x`` (top)          PASS: every control output known after release,
+                                160 samples (233 s)
+``make b0-xor``                 PASS
+``make b0-checks-bad``          each bad input failed as it should
+``make checks-slice``           PASS
+``make scan-shift`` (slice)     PASS: 5 chains of 256 bits (194 s)
+``make reset-x`` (slice)        PASS: 64 samples (27 s)
+==============================  ====================================================
+
 Not run
 -------
 
-The tops' ECO, respace and GDS stages, the A0 and B0 tops' sign-offs, flat
-timing of the routed tops, the base-layer XORs, the B0 checks' bad inputs,
-the project's checks, the scan shift and reset simulations and the
-hand-off views. ``flat_timing_bad.sh`` carries the two ``scan_en`` cases
-(``enable_held``, ``enable_late``) on the sign-off inputs, and they have not
-run there, only in the development runs above.
+The tops' ``drc`` in a whole run, and so whole sign-off runs of ``epd`` and
+``epd_b0`` on this layout; the hand-off views. On this host a whole top run
+takes longer than was left in the session.

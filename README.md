@@ -11,31 +11,37 @@ Release 1.2 (commit `1584e2e`) is the last signed-off release. One `make signoff
 Main has since taken two changes of issue 27, which release 1.2 lacks, and the documents of issue 28:
 
 - The APB register file keeps its record of a started stripe through an APB reset alone, so a core reset that later cuts the stripe sets START_LOST (`6454f9b`). The bench's `reset_apb` run tests it and fails on the earlier RTL.
-- The shift mode times `scan_en` from its pin to every scan flop: at the top from each clock's 5,000 ps input delay, in each slice from a 6,500 ps input delay, and in flat timing across both levels, which fails where an SE pin carries no `scan_en` path or misses (`9d4e0c1`, `4c83e08`).
+- The shift mode times `scan_en` from its pin to every scan flop: at the top from each clock's 5,000 ps input delay, bounded to the other clock's flops by one shift period (`9b1f105`), in each slice from a 6,500 ps input delay, and in flat timing across both levels, which fails where an SE pin carries no `scan_en` path or misses (`9d4e0c1`, `4c83e08`).
 
-The slices are untouched by the RTL change. At these commits the A0 and B0 slices were signed off again on a slower host (runs/issue-27.rst): `make signoff-slice` and `make b0-signoff-slice` with `--release` gave SIGNOFF PASS at `epd_slice` (29 passed) and `epd_slice_b0` (30), after their runs recorded the 6,132 SE pins that the shift mode now times. The top has to be laid out again, and its flow was stopped in the balance stage so that the work could land. The tops of both steppings have no layout or sign-off at these commits, so the top's columns below are release 1.2's and do not hold the mend. `signoff/pending` is empty, since no check has failed at these commits.
+At these commits, on a slower host than release 1.2's (runs/issue-27.rst):
+
+- The A0 and B0 slices are signed off: `make signoff-slice` and `make b0-signoff-slice` with `--release` gave SIGNOFF PASS at `epd_slice` (29 passed) and `epd_slice_b0` (30). The slices are untouched by the RTL change.
+- The top was laid out again with the mend, through its GDS (`make epd` at `8e0f735`; its stages read nothing that later commits change). The B0 top is that layout with the B0 slice.
+- Both tops ran every sign-off check but `drc`, with `--record`. All passed but `constrained`, which failed on the shift constraints' cut of `scan_en` between the clocks; `9b1f105` bounds those paths instead, and runs of `constrained`, `exceptions`, `slack` and `record` then passed at both tops. The top's `drc` and whole runs of both tops have not been made on this layout, so neither top is signed off at these commits.
+
+`signoff/pending` is empty, since no check fails at these commits.
 
 ## Targets
 
-The figures come from release 1.2's sign-off runs and checks (runs/release-1.2.rst). The slices' figures were the same in this session's sign-off runs, except the timed endpoints with `scan_en` timed in the shift mode (runs/issue-27.rst). Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates. B0 differs from A0 only inside the slice, so its top shares A0's top figures except where a row gives its own.
+The slices' figures come from release 1.2's sign-off runs and checks (runs/release-1.2.rst); their sign-off runs at the commits of issue 27 gave the same figures, but the timed endpoints with `scan_en` timed in the shift mode. The tops' figures come from the runs of issue 27's layout (runs/issue-27.rst): sign-off with every check but `drc` at `8e0f735`, its `slack` again at `9b1f105`, and the project's checks; the tops' DRC row is release 1.2's, since `drc` has not run whole on the new layout. Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates. B0 differs from A0 only inside the slice, so its top shares A0's top figures except where a row gives its own.
 
 | target | limit | A0 slice | A0 top | B0 slice | B0 top | source |
 |---|---|---|---|---|---|---|
 | throughput | `position_cycles * lanes <= 512` | 64 x 8 = 512 | 64 x 8 | 64 x 8 | 64 x 8 | `signoff` bench |
 | latency without contention | 240 cycles | 192 cycles | 192 | 192 | 192 | `signoff` bench |
-| setup, every mode and corner | no negative slack | +39.0 ps | +15.7 ps (func SS, `hyper_valid`) | +39.1 ps | +15.7 ps | `signoff` slack |
-| hold, every mode and corner | no negative slack | +12.2 ps (shift FF) | +15.6 ps | +12.2 ps | +15.6 ps | `signoff` slack |
-| flat timing across the levels | no negative slack, each slice within its skew window | | PASS in func and shift: setup +19.2 ps (func SS), hold +9.9 ps (FF); each slice within its window (D -21.3 to +4.6 ps at SS, -9.1 to +10.6 ps at FF) | | PASS: setup +20.7 ps, hold +9.9 ps; each slice within its window | `make flat-timing`, `make b0-flat-timing` |
+| setup, every mode and corner | no negative slack | +39.0 ps | +20.2 ps (func SS, `hyper_valid`) | +39.1 ps | +20.2 ps | `signoff` slack |
+| hold, every mode and corner | no negative slack | +12.2 ps (shift FF) | +16.5 ps (FF) | +12.2 ps | +16.5 ps | `signoff` slack |
+| flat timing across the levels | no negative slack, each slice within its skew window, every SE pin timed from `scan_en` | | PASS in func and shift: setup +17.6 ps (func SS), hold +12.2 ps (FF); each slice within its window (D -11.0 to +15.4 ps at SS, -2.3 to +16.8 ps at FF); 54,224 of 54,224 SE pins, worst +1,622 ps (SS) | | PASS: setup +17.1 ps (func SS), hold +12.2 ps (FF); each slice within its window; 54,224 of 54,224 SE pins, worst +1,622 ps (SS) | `make flat-timing`, `make b0-flat-timing` |
 | port skew, clock-pin slew | 44.4 ps, 60 ps | pass | pass | pass | pass | `signoff` clocks |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | pass; worst hop 298.9 ps against 320 ps | pass | pass | `signoff` electrical |
-| DRC | no class beyond a stock block's | 0 judged markers in 49 of 242 windows | 0 judged markers in 1,300 of 6,498 windows | 0 in 49 of 242 | 0 in 1,300 of 6,498 | `signoff` drc |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | pass; worst hop 299.5 ps against 320 ps | pass | pass | `signoff` electrical |
+| DRC | no class beyond a stock block's | 0 judged markers in 49 of 242 windows | release 1.2: 0 judged markers in 1,300 of 6,498 windows; not run whole on the new layout | 0 in 49 of 242 | release 1.2: 0 in 1,300 of 6,498 | `signoff` drc |
 | LVS, equivalence | pass | pass, pass | pass, pass | pass, pass to the B0 RTL | pass, pass to the B0 RTL | `signoff` lvs, equiv |
 | routing layers | M6 slice, M7 top | pass | pass, 0 router markers | pass | pass | `signoff` routing |
 | static IR drop, worst of each rail | 2% slice, 1% top; 3% per rail for both levels together | VDD 0.42%, VSS 0.49% | VDD 0.82%, VSS 0.82% | VDD 0.42%, VSS 0.49% | VDD 0.82%, VSS 0.82% | `signoff` ir; both levels together VDD 1.24%, VSS 1.31% |
 | rails strapped | no rail over 10.8 um without a cut to M3 | 5.4 um | 5.4 um | | | `scripts/check_rails.tcl` |
-| power on the workload (TT) | | 37.6 mW | 318.9 mW, the slices counted at 37.6 mW each | 37.6 mW | 318.9 mW | `signoff` power |
-| cell area | planned 28,000 cells a slice, 14,000 top | 7,327.8 um2 (47,934 cells synthesized) | 4,462.8 um2, 27,116 placed cells | 0 cells added, removed, resized or moved | 0 cells added, removed or moved | `signoff` size, goals, frozen |
-| SLVT share | at most 35% | 17.6% | 5.8% | | | `scripts/check_vt.tcl` |
+| power on the workload (TT) | | 37.6 mW | 319.0 mW, the slices counted at 37.6 mW each | 37.6 mW | 319.0 mW | `signoff` power |
+| cell area | planned 28,000 cells a slice, 14,000 top | 7,327.8 um2 (47,934 cells synthesized) | 4,450.9 um2 of the top's own cells | 0 cells added, removed, resized or moved | 0 cells added, removed or moved | `signoff` size, goals, frozen |
+| SLVT share | at most 35% | 17.6% | 6.0% | | | `scripts/check_vt.tcl` |
 | outline | die_area_um2 goal | 109.51 x 215.19 um, 23,566 um2 | L of 564.6 x 1,139.7 um, 234,236 um2; bounding box 643,485 um2; 26 channels, widest 11.88 um | same | same | `signoff` goals, `scripts/check_outline.tcl` |
 | spare cells | 2-3% of cell area, a cluster within 30 um | 2.09%, 25.1 um | 2.59%, 28.8 um | | | `scripts/check_spares.tcl` |
 | B0 changes | at most 30 spare gates each, no cell added, moved or resized | | | floor 14 spares, rounding 1 tie-low, 35 nets rerouted | XOR clean below M1 | `make b0-eco`, `signoff` goals, `scripts/base_xor.py` |
@@ -49,7 +55,8 @@ The mutant figures differ between the levels because each level's run draws its 
 
 Nothing is in `signoff/pending`. These items stand, and none of them is a failing check:
 
-- Issue 27 is not closed. The A0 top has to be laid out again with the APB mend, and both tops signed off, flat timing run on them with `scan_en` free, and the project's other checks and the hand-off views rerun. The top's share of the `scan_en` budget (1,500 ps to each slice pin) is checked only by flat timing, which so far ran on the top's repaired placement without its parasitics. `flat_timing_bad.sh`'s two `scan_en` cases have not run on sign-off inputs.
+- Issue 27 is not closed. Both tops need whole sign-off runs on the new layout (`make signoff-top` and `make b0-signoff-top` with `--release`); `drc` has not run whole on it. The hand-off views were not written again. On the slower host a whole top run did not fit the session that built the layout.
+- The slices' shift constraints assume that the top's tree brings `scan_en` to each slice pin within 1,500 ps. In flat timing of the routed top, the earliest SE pins inside `u_slice_4` and `u_slice_6` are reached 1,503 and 1,611 ps after the top's pin at SS, so the top may take more than its share there; the arrival at the slice pin is not reported on its own. The whole path, which the port budget bounds, keeps +1,622 ps at SS, and flat timing, which fails on any SE pin that misses it, is the check that binds.
 - The slice flow still frees `scan_en` for its repair with a 6.5 ns bound, and the comment in `flow/scripts/load.tcl` still calls that the shift mode's budget, which is now 3,500 ps inside the slice. The bound does not bind (the slice's path takes 2.21 ns at SS), and any edit there reruns the whole slice, so it is left for the slice's next change.
 - Main also carries `3c0026e`, which merges the procedures that the reroute, balance, tree and respace stages shared as copies. Its top flow ran this session through the reroute stage, but no whole top has been built with it.
 - Repeatability was shown on one host only (runs/release-1.2.rst). The top built twice from an empty `build/epd`, in two sessions at commits that differ in no stage input, gave the same DEF at every stage, and the slice gave the same databases as release 1.1's. This session's A0 slice, built on a 2.0 GHz Intel Xeon, gave the same sign-off figures as release 1.2's, but no database of that release was at hand to compare byte for byte (runs/issue-27.rst).
