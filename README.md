@@ -2,7 +2,7 @@
 
 The Antisana-EPD is the attention entropy-parameter decoder of a learned-image decoder chip. For each position it gives the range decoder a mean and a scale index for all 128 latent channels, computed by an attention context model over a causal window of already decoded latents. It is built in ASAP7 at 1.125 GHz as eight identical hardened slices of 16 channels in an L-shaped top. A metal-only B0 respin carries the two v1.1 model changes.
 
-<img src="doc/pictures/epd_top10.png" alt="The top, M7 over the west slices" width="200">
+<img src="doc/pictures/epd_issue27.png" alt="The top of issue 27, M7 over the west slices" width="200">
 
 ## Status
 
@@ -18,6 +18,7 @@ At these commits, on a slower host than release 1.2's (runs/issue-27.rst):
 - The A0 and B0 slices are signed off: `make signoff-slice` and `make b0-signoff-slice` with `--release` gave SIGNOFF PASS at `epd_slice` (29 passed) and `epd_slice_b0` (30). The slices are untouched by the RTL change.
 - The top was laid out again with the mend, through its GDS (`make epd` at `8e0f735`; its stages read nothing that later commits change). The B0 top is that layout with the B0 slice.
 - Both tops ran every sign-off check but `drc`, with `--record`. All passed but `constrained`, which failed on the shift constraints' cut of `scan_en` between the clocks; `9b1f105` bounds those paths instead, and runs of `constrained`, `exceptions`, `slack` and `record` then passed at both tops. The top's `drc` and whole runs of both tops have not been made on this layout, so neither top is signed off at these commits.
+- Flat timing of both steppings, the XORs, the B0 checks' bad inputs, the project's checks and the scan-shift and reset simulations at both levels passed on this layout, and flat timing's two `scan_en` bad cases failed on its sign-off inputs, as they should.
 
 `signoff/pending` is empty, since no check fails at these commits.
 
