@@ -146,15 +146,15 @@ cycles after the pin).
 
 The insertion delay below is the mean clock arrival at the top's own
 registers, from the sessions that write the hand-off Liberty on the flow's
-extraction of release 1.2, without a driver at the clock pin. B0 gives the
-same figures.
+extraction of issue 27's layout (``make handoff``), without a driver at the
+clock pin. B0 gives the same figures.
 
 =======  ========  ========
 corner   core_clk  apb_pclk
 =======  ========  ========
-SS       680.8 ps  125.5 ps
-TT       517.9 ps  98.5 ps
-FF       422.4 ps  82.4 ps
+SS       685.8 ps  121.4 ps
+TT       518.8 ps  94.9 ps
+FF       420.9 ps  79.4 ps
 =======  ========  ========
 
 ``scan_en`` has no clock of its own. Flat timing of the routed top with
@@ -181,11 +181,10 @@ typical-only SRAM Liberty and are estimates.
 
 The top's port registers lie within the 44.4 ps (5% of the period) that
 sign-off allows around their mean at every corner, and every clock pin is
-within the 60 ps slew limit. In flat timing of release 1.2 every register
-of both levels is clocked 609 to 759 ps after the ``core_clk`` pin at SS,
-and the slices' clock pins 492 to 519 ps after it. Inside each slice the
-clock takes a further 231 ps (SS), as the slice's SS view gives without a
-driver at its clock pin. The specification derives the insertion from the
+within the 60 ps slew limit. In flat timing of issue 27's layout every
+register of both levels is clocked 622 to 775 ps after the ``core_clk`` pin
+at SS. The slices' registers are clocked at means of 719 to 762 ps, of
+which 218 ps lie inside the slice, as flat timing reads the slice's tree. The specification derives the insertion from the
 trunk (Clock insertion of the top).
 
 Resets

@@ -352,9 +352,24 @@ target                          result
 ``make reset-x`` (slice)        PASS: 64 samples (27 s)
 ==============================  ====================================================
 
+Hand-off views
+--------------
+
+``make handoff HANDOFF_TARGETS=`` wrote the views of both steppings and
+levels from this build in 6 min 32 s (36 files, listed in MANIFEST). The
+mean register arrival of the top's views, the same in A0 and B0:
+
+.. code-block:: text
+
+   handoff:   A0 ss core_clk mean register arrival 685.8 ps
+   handoff:   A0 ss apb_pclk mean register arrival 121.4 ps
+   handoff:   A0 tt core_clk mean register arrival 518.8 ps
+   handoff:   A0 tt apb_pclk mean register arrival 94.9 ps
+   handoff:   A0 ff core_clk mean register arrival 420.9 ps
+   handoff:   A0 ff apb_pclk mean register arrival 79.4 ps
+
 Not run
 -------
 
-The tops' ``drc`` in a whole run, and so whole sign-off runs of ``epd`` and
-``epd_b0`` on this layout; the hand-off views. On this host a whole top run
-takes longer than was left in the session.
+Whole sign-off runs of ``epd`` and ``epd_b0`` on this layout. On this host
+a whole top run takes longer than was left in the session.
