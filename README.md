@@ -60,8 +60,8 @@ Nothing is in `signoff/pending`. These items stand, and none of them is a failin
 - The slices' shift constraints assume that the top's tree brings `scan_en` to each slice pin within 1,500 ps. In flat timing of the routed top, the earliest SE pins inside `u_slice_4` and `u_slice_6` are reached 1,503 and 1,611 ps after the top's pin at SS, so the top may take more than its share there; the arrival at the slice pin is not reported on its own. The whole path, which the port budget bounds, keeps +1,622 ps at SS, and flat timing, which fails on any SE pin that misses it, is the check that binds.
 - The slice flow still frees `scan_en` for its repair with a 6.5 ns bound, and the comment in `flow/scripts/load.tcl` still calls that the shift mode's budget, which is now 3,500 ps inside the slice. The bound does not bind (the slice's path takes 2.21 ns at SS), and any edit there reruns the whole slice, so it is left for the slice's next change.
 - The top of issue 27 is the first whole top built with `3c0026e`, which merges the procedures that the reroute, balance, tree and respace stages shared as copies. It was built once, across two sessions; it has not been built a second time to compare.
-- Repeatability was shown on one host only (runs/release-1.2.rst). The top built twice from an empty `build/epd`, in two sessions at commits that differ in no stage input, gave the same DEF at every stage, and the slice gave the same databases as release 1.1's. This session's A0 slice, built on a 2.0 GHz Intel Xeon, gave the same sign-off figures as release 1.2's, but no database of that release was at hand to compare byte for byte (runs/issue-27.rst).
-- The respace stage routes its nets among held wires, whose corner and line-end rules its router does not see. On this layout it clears the rule check in its second attempt, and it stops after four. Layouts other than top-09's and this one have not been tried.
+- Repeatability was shown on one host only (runs/release-1.2.rst). The top built twice from an empty `build/epd`, in two sessions at commits that differ in no stage input, gave the same DEF at every stage, and the slice gave the same databases as release 1.1's. The A0 slice built for issue 27 on a 2.0 GHz Intel Xeon gave the same sign-off figures as release 1.2's, but no database of that release was at hand to compare byte for byte (runs/issue-27.rst). On the Intel host, the B0 slice's ECO stage run again at its pinned 4 threads gave routed DEFs equal byte for byte to the session before's.
+- The respace stage routes its nets among held wires, whose corner and line-end rules its router does not see. It cleared the rule check in its second attempt on release 1.2's layout and in its first on issue 27's, and it stops after four. Other layouts have not been tried.
 - The DRC deck runs on a fifth of each die's 10 um windows (the tool's draw): 49 of 242 on the slice and 1,300 of 6,498 on the top. The other windows are not checked by it.
 - Every slack and power figure is an estimate on the typical-only SRAM Liberty.
 - A0 has no clock gates (doc/specification.rst, Clock gating cost), and its top clocks its registers about 0.7 ns after the clock port at SS (doc/specification.rst, Clock insertion of the top).
