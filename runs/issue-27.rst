@@ -371,5 +371,9 @@ mean register arrival of the top's views, the same in A0 and B0:
 Not run
 -------
 
-Whole sign-off runs of ``epd`` and ``epd_b0`` on this layout. On this host
-a whole top run takes longer than was left in the session.
+Whole sign-off runs of ``epd`` and ``epd_b0`` on this layout. A run of
+``drc`` alone on the A0 top (``--only drc -j 6``, its own ``--out``) cut its
+1,300 windows in 7 minutes and then judged about four windows a minute:
+88 in 38 minutes. It was stopped, with no verdict, so that the work could
+land; at that rate the top's ``drc`` takes about 5 hours at 6 jobs on this
+host (about an hour in release 1.2's whole run on the AMD host).

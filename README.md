@@ -56,7 +56,7 @@ The mutant figures differ between the levels because each level's run draws its 
 
 Nothing is in `signoff/pending`. These items stand, and none of them is a failing check:
 
-- Issue 27 is not closed. Both tops need whole sign-off runs on the new layout (`make signoff-top` and `make b0-signoff-top` with `--release`); `drc` has not run whole on it. The hand-off views were written from this build (`make handoff HANDOFF_TARGETS=`). On the slower host a whole top run did not fit the session that built the layout.
+- Issue 27 is not closed. Both tops need whole sign-off runs on the new layout (`make signoff-top` and `make b0-signoff-top` with `--release`); `drc` has not run whole on it. The hand-off views were written from this build (`make handoff HANDOFF_TARGETS=`). On the slower host a whole top run did not fit the session that built the layout: a `drc` run alone on the A0 top judged about four of its 1,300 windows a minute at 6 jobs, and was stopped without a verdict (runs/issue-27.rst).
 - The slices' shift constraints assume that the top's tree brings `scan_en` to each slice pin within 1,500 ps. In flat timing of the routed top, the earliest SE pins inside `u_slice_4` and `u_slice_6` are reached 1,503 and 1,611 ps after the top's pin at SS, so the top may take more than its share there; the arrival at the slice pin is not reported on its own. The whole path, which the port budget bounds, keeps +1,622 ps at SS, and flat timing, which fails on any SE pin that misses it, is the check that binds.
 - The slice flow still frees `scan_en` for its repair with a 6.5 ns bound, and the comment in `flow/scripts/load.tcl` still calls that the shift mode's budget, which is now 3,500 ps inside the slice. The bound does not bind (the slice's path takes 2.21 ns at SS), and any edit there reruns the whole slice, so it is left for the slice's next change.
 - The top of issue 27 is the first whole top built with `3c0026e`, which merges the procedures that the reroute, balance, tree and respace stages shared as copies. It was built once, across two sessions; it has not been built a second time to compare.
