@@ -119,7 +119,9 @@ release, by two flip-flops of their own clock, and every functional flip-flop
 and every handshake output of the domain is reset by that synchronizer's
 output. The one exception is the APB side's record of a started stripe, which
 sets START_LOST: a stripe runs on through an APB reset alone, so only the
-copy of the core reset, or BUSY reading 0, clears it. Both edges of a reset therefore take effect at a clock edge, two to
+copy of the core reset, or BUSY reading 0, clears it. A START that completes
+without PSLVERR while that copy is low never reaches the core, and sets
+START_LOST at once. Both edges of a reset therefore take effect at a clock edge, two to
 three cycles after the pin changes, and the clocks must run during reset.
 
 A reset must be held low for at least 16 ``core_clk`` cycles and 4

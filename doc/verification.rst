@@ -40,7 +40,7 @@ Runs
      - a different weight set in each slice, loaded slice by slice
    * - ``+test=reset_core``
      - workload, short
-     - core reset alone in mid-traffic at four offsets within a cycle, at the minimum length; START_LOST; a core reset during a weight-word write; a stripe of 513 rows cut by a reset; then a clean decode
+     - core reset alone in mid-traffic at four offsets within a cycle, at the minimum length; START_LOST; a core reset during a weight-word write; a stripe of 513 rows cut by a reset; the core reset's fall swept in 1.1 ns steps over three ``apb_pclk`` cycles around a START write, where every START that ends without PSLVERR must set START_LOST and every refused one must leave it clear; then a clean decode
    * - ``+test=reset_apb``
      - workload, short
      - APB reset alone during a decode, which must finish; BUSY until the core reports; window accesses with PSLVERR; an access in the first cycle after the reset; then three stripes, each cut by a core reset 50 to 3,000 cycles after an APB reset, which must set START_LOST

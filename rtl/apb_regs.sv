@@ -180,7 +180,9 @@ module apb_regs (
       start_lost <= 1'b0;
       weight_rejected <= 1'b0;
     end else begin
-      if (start_owned && !core_rst_n) begin
+      // Count a START that completes under the core reset as lost at once,
+      // because the reset also clears its request in the stripe handshake.
+      if ((start_owned || start) && !core_rst_n) begin
         start_lost <= 1'b1;
       end else if (complete && pwrite && !error && paddr == ADDRESS_STATUS && pwdata[8]) begin
         start_lost <= 1'b0;

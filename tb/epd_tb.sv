@@ -1077,9 +1077,109 @@ module epd_tb;
       apb_write(ADDR_STATUS, STATUS_REJECTED);
     end
 
+    // core resets across a START
+    sweep_core_reset_start();
+
     // a clean decode afterwards
     reply_max = 16;
     param_ready_percent = 100;
+    decode("short");
+    check_start_lost(1'b0, "a clean decode");
+  endtask
+
+  // Walk the fall of the core reset across a START in steps of 1.1 ns. A START whose
+  // access phase completes in the cycle in which the APB copy of the reset falls ends
+  // without PSLVERR, but its request is cleared, so START_LOST is its only record.
+  task automatic sweep_core_reset_start();
+    int stripe;
+    int hyper_before;
+    int accepted = 0;
+    int refused = 0;
+    int unflagged = 0;
+    string unflagged_leads = "";
+    logic start_refused;
+    logic finished;
+    logic [31:0] status;
+    real lead;
+    note("core reset swept across a START, times from the edge that samples its setup phase");
+    for (int step = 0; step < 28; step++) begin
+      // reset fall relative to the edge that samples the setup phase
+      lead = -26.05 + 1.1 * real'(step);
+      hyper_before = hyper_beats_taken;
+      if (queued_end == started_end)
+        queue_case("short", stripe);
+      else
+        stripe = stripe_count - 1;
+      apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS before a START under a core reset");
+      apb_write(ADDR_CONFIG, (32'(stripe_set[stripe]) << 16) | 32'(stripe_rows[stripe]));
+
+      // Hold the setup phase back by two cycles, so that the reset can fall first.
+      apb_align();
+      fork
+        begin
+          repeat (2) apb_align();
+          apb_transfer(1'b1, ADDR_CTRL, 32'h1);
+          start_refused = apb_last_error;
+          if (!start_refused) begin
+            started_end = stripe_end[stripe];
+            stripe_start_cycle[stripe] = core_cycle;
+            stripe_start_ns[stripe] = $realtime;
+            last_progress_cycle = core_cycle;
+          end
+        end
+        begin
+          #(29.0 + lead);
+          finished = latent_index >= stripe_end[stripe];
+          pulse_resets(1'b1, 1'b0, reset_length_ns);
+        end
+      join
+      wait_idle(0, "core reset across a START");
+
+      // check the outcome
+      read_status(status);
+      if (finished)
+        fail("bench: the stripe finished before its core reset");
+      if (hyper_index != started_end || param_index != started_end || latent_index != started_end)
+        fail($sformatf("bench: %0d hyper, %0d parameter and %0d latent beats settled, %0d started",
+                       hyper_index, param_index, latent_index, started_end));
+      if (start_refused) begin
+        refused++;
+        note($sformatf("core reset at %0.2f ns: START refused with PSLVERR, STATUS %h", lead,
+                       status));
+        if (status[8])
+          fail($sformatf("START_LOST set after a START that ended with PSLVERR, core reset at %0.2f ns",
+                         lead));
+      end else begin
+        accepted++;
+        note($sformatf("core reset at %0.2f ns: START accepted, %0d hyper beats taken, STATUS %h",
+                       lead, hyper_beats_taken - hyper_before, status));
+        if (!status[8]) begin
+          unflagged++;
+          unflagged_leads = {unflagged_leads, $sformatf(" %0.2f", lead)};
+        end
+      end
+      apb_write(ADDR_STATUS, STATUS_START_LOST | STATUS_REJECTED);
+    end
+
+    // Fail a sweep that never crossed the window, then every lost START left unflagged.
+    note($sformatf("START writes under a core reset: %0d accepted, %0d refused", accepted,
+                   refused));
+    if (accepted == 0 || refused == 0)
+      fail("the core reset sweep did not cross the START window");
+    if (unflagged > 0)
+      fail($sformatf("START_LOST stayed 0 after %0d accepted START writes, core reset at%s ns",
+                     unflagged, unflagged_leads));
+
+    // run a stripe left queued by a refused START
+    if (queued_end != started_end)
+      finish_pending();
+  endtask
+
+  task automatic run_reset_start();
+    read_weights("short");
+    load_weights(0, 1, 1'b1);
+    reply_max = 16;
+    sweep_core_reset_start();
     decode("short");
     check_start_lost(1'b0, "a clean decode");
   endtask
@@ -1421,6 +1521,7 @@ module epd_tb;
       end
       "reset_both":    run_reset_both();
       "reset_apb_core": run_reset_apb_core();
+      "reset_start":   run_reset_start();
       "apb":           run_apb();
       "replies":       run_replies();
       "stagger":       run_stagger();
