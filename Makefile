@@ -47,7 +47,7 @@ flow-ci:
 
 # Synthesize the top on the CI slice's views and judge its constraints
 early-top: flow-ci
-	$(MAKE) epd-synth SLICE_BUILD=$(abspath $(CI_SLICE)) TOP_BUILD=$(abspath $(CI_TOP)) TOP_CORES=$(NUM_CORES)
+	$(MAKE) epd-rtl-synth SLICE_BUILD=$(abspath $(CI_SLICE)) TOP_BUILD=$(abspath $(CI_TOP)) TOP_RTL_SYNTH=$(abspath $(CI_TOP)) TOP_CORES=$(NUM_CORES)
 	$(SIGNOFF) run signoff/epd.toml --early $(CI_TOP)/synth.v -D slice_views=$(CI_SLICE)/views -j $(NUM_CORES) --out $(CHECKS)/epd.early
 
 # Sign off A0 and B0 at both levels, then run the project's own checks

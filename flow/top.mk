@@ -13,8 +13,15 @@ TOP_RTL ?= $(addprefix $(TOP_ROOT)/rtl/, \
   parameter_gather.sv scan_pipeline.sv epd.sv)
 TOP_SDC ?= $(TOP_ROOT)/flow/sdc/epd_func.sdc
 
+# The layout is built from the base RTL, the RTL before issue 32's START_LOST
+# term, and the mend stage makes that change on spare gates. The sign-off
+# netlist is the synthesis of the RTL as it stands.
+TOP_BASE = $(TOP_BUILD)/base
+TOP_LAYOUT_RTL = $(patsubst $(TOP_ROOT)/rtl/apb_regs.sv,$(TOP_BASE)/apb_regs.sv,$(TOP_RTL))
+TOP_RTL_SYNTH ?= $(TOP_BUILD)/rtl_synth
+
 TOP_ENV = TOP_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
-  TOP_RTL="$(TOP_RTL)" SLICE_VIEWS=$(SLICE_VIEWS) NUM_CORES=$(TOP_CORES) \
+  TOP_RTL="$(TOP_LAYOUT_RTL)" SLICE_VIEWS=$(SLICE_VIEWS) NUM_CORES=$(TOP_CORES) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TMPDIR=/tmp \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 TOP_STAGE = $(TOP_ENV) $(TOP_SCRIPTS)/stage.sh
@@ -31,9 +38,9 @@ TOP_ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_ECO_CORES)
 TOP_RESPACE_CORES ?= 8
 TOP_LOAD = $(TOP_SCRIPTS)/load.tcl $(TOP_SDC) $(TOP_BUILD)/synth.libs
 
-.PHONY: epd epd-views epd-synth epd-floorplan epd-scan epd-pdn epd-place epd-repair epd-cts epd-route epd-reroute epd-balance epd-eco epd-respace epd-gds epd-picture
+.PHONY: epd epd-views epd-base epd-synth epd-rtl-synth epd-floorplan epd-scan epd-pdn epd-place epd-repair epd-cts epd-route epd-reroute epd-balance epd-eco epd-respace epd-mend epd-gds epd-picture
 
-epd: epd-gds
+epd: epd-gds epd-rtl-synth
 
 # Slice views, one corner a session
 SLICE_VIEW_INPUTS = $(wildcard $(SLICE_BUILD)/*.odb $(SLICE_BUILD)/final.spef) $(SLICE_BUILD)/synth.libs \
@@ -47,8 +54,19 @@ epd-views:
 	  $(SLICE_VIEW_ENV) VIEW_CORNER=tt SLICE_DB=$(SLICE_VIEWS)/epd_slice.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/slice_views.tcl && \
 	  $(SLICE_VIEW_ENV) VIEW_CORNER=ff SLICE_DB=$(SLICE_VIEWS)/epd_slice.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/slice_views.tcl'
 
-epd-synth: epd-views
-	@$(TOP_STAGE) synth "$(TOP_RTL) $(TOP_SCRIPTS)/config.mk $(TOP_ROOT)/flow/epd_slice/canonicalize.tcl $(TOP_SDC) $(TOP_SCRIPTS)/synth.sh $(SLICE_VIEWS)/epd_slice.lef $(SLICE_VIEWS)/epd_slice_ss.lib" \
+# Undo issue 32's change in a copy of apb_regs.sv
+epd-base:
+	@$(TOP_STAGE) base "$(TOP_ROOT)/rtl/apb_regs.sv $(TOP_SCRIPTS)/mend_base.patch" sh -c '\
+	  mkdir -p $(TOP_BASE) && cp $(TOP_ROOT)/rtl/apb_regs.sv $(TOP_BASE)/apb_regs.sv && \
+	  patch --reverse --fuzz=0 --no-backup-if-mismatch $(TOP_BASE)/apb_regs.sv $(TOP_SCRIPTS)/mend_base.patch'
+
+epd-synth: epd-views epd-base
+	@$(TOP_STAGE) synth "$(TOP_LAYOUT_RTL) $(TOP_SCRIPTS)/config.mk $(TOP_ROOT)/flow/epd_slice/canonicalize.tcl $(TOP_SDC) $(TOP_SCRIPTS)/synth.sh $(SLICE_VIEWS)/epd_slice.lef $(SLICE_VIEWS)/epd_slice_ss.lib" \
+	  $(TOP_SCRIPTS)/synth.sh
+
+# Synthesize the RTL as it stands, for sign-off and the early checks
+epd-rtl-synth: epd-views
+	@$(TOP_ENV) TOP_BUILD=$(TOP_RTL_SYNTH) TOP_RTL="$(TOP_RTL)" $(TOP_SCRIPTS)/stage.sh synth "$(TOP_RTL) $(TOP_SCRIPTS)/config.mk $(TOP_ROOT)/flow/epd_slice/canonicalize.tcl $(TOP_SDC) $(TOP_SCRIPTS)/synth.sh $(SLICE_VIEWS)/epd_slice.lef $(SLICE_VIEWS)/epd_slice_ss.lib" \
 	  $(TOP_SCRIPTS)/synth.sh
 
 epd-floorplan: epd-synth
@@ -106,9 +124,17 @@ epd-respace: epd-eco
 	  $(SLICE_VIEWS)/epd_slice.lef" \
 	  env RESPACE_THREADS=$(TOP_CORES) RESPACE_ROUTE_THREADS=$(TOP_RESPACE_CORES) bash $(TOP_SCRIPTS)/respace.sh
 
+# Rewire a spare gate for issue 32's START_LOST term and route its nets
+# among the others held
+epd-mend: epd-respace
+	@$(TOP_STAGE) mend "$(TOP_BUILD)/respace.stamp $(TOP_LOAD) $(TOP_SCRIPTS)/closure.tcl $(TOP_SCRIPTS)/mend.sh \
+	  $(TOP_SCRIPTS)/mend.tcl $(TOP_SCRIPTS)/mend_route.tcl $(TOP_SCRIPTS)/mend_finish.tcl $(TOP_SCRIPTS)/mend_report.tcl \
+	  $(TOP_ROOT)/flow/b0/splice.py $(TOP_ROOT)/flow/scripts/held_route.tcl $(SLICE_VIEWS)/epd_slice.lef" \
+	  env MEND_THREADS=$(TOP_CORES) MEND_ROUTE_THREADS=$(TOP_RESPACE_CORES) bash $(TOP_SCRIPTS)/mend.sh
+
 # The slice's GDS goes in whole, with its LEF for the stream's technology
-epd-gds: epd-respace
-	@$(TOP_STAGE) gds "$(TOP_BUILD)/respace.stamp $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/epd_slice.lef $(TOP_ROOT)/flow/scripts/gds.sh" \
+epd-gds: epd-mend
+	@$(TOP_STAGE) gds "$(TOP_BUILD)/mend.stamp $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/epd_slice.lef $(TOP_ROOT)/flow/scripts/gds.sh" \
 	  sh -c 'GDS_BUILD=$(TOP_BUILD) GDS_DESIGN=epd GDS_PREFIX=top \
 	    GDS_EXTRA_LEFS=$(SLICE_VIEWS)/epd_slice.lef GDS_EXTRA_FILES=$(SLICE_BUILD)/final.gds \
 	    $(TOP_ROOT)/flow/scripts/gds.sh'

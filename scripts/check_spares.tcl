@@ -191,6 +191,7 @@ if {$share < 2.0 || $share > 3.0} {
 # Check the cluster contents
 set gates {NAND2 NOR2 AND2 OR2 AOI22 OAI22 XOR2 XNOR2 INV}
 set short {}
+set used {}
 set untied 0
 set loose 0
 dict for {cluster members} $clusters {
@@ -208,8 +209,14 @@ dict for {cluster members} $clusters {
   }
 
   # Check gate ties and dont_touch
+  # A spare whose output drives a net is in use by an ECO and left out.
   foreach inst $members {
     if {[[$inst getMaster] isSequential] || [string match TIE* [kind $inst]]} continue
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend used [$inst getName]
+      continue
+    }
     if {![$inst isDoNotTouch]} {
       incr loose
     }
@@ -231,7 +238,7 @@ if {[dict size $short]} {
 if {$untied || $loose} {
   fail "$untied spare gate inputs not on a tie cell, $loose spare gates not dont_touch"
 } else {
-  pass "spare gate inputs tied and gates dont_touch"
+  pass "spare gate inputs tied and gates dont_touch, [llength $used] gates in use[expr {[llength $used] ? " ([join $used {, }])" : ""}]"
 }
 
 # Find the cluster centres

@@ -11,7 +11,7 @@ slice_views = "build/epd_slice/views"
 slice_gds = "build/epd_slice/final.gds"
 
 [files]
-synth = "$top_build/synth.v"
+synth = "$top_build/rtl_synth/synth.v"
 odb = "$top_build/final.odb"
 gds = "$top_build/final.gds"
 

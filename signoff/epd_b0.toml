@@ -15,7 +15,7 @@ b0_slice_signoff = "build/signoff/epd_slice_b0"
 # The top's own cells and wires are A0's, so its synthesis is too. Its
 # database is A0's DEF read over the B0 slice abstract.
 [files]
-synth = "$a0_top/synth.v"
+synth = "$a0_top/rtl_synth/synth.v"
 odb = "$b0_top/final.odb"
 gds = "$b0_top/final.gds"
 

@@ -30,6 +30,14 @@ if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   exit 0
 fi
 
+# Take a stage as current without running it, where a change of the stage
+# definitions leaves what it makes as it is (STAGE_RESTAMP=1)
+if [ "${STAGE_RESTAMP:-0}" = 1 ]; then
+  echo "$hash" > "$stamp"
+  echo "stage $name: restamped, not run"
+  exit 0
+fi
+
 # Run the stage and show its progress lines
 rm -f "$stamp"
 echo "stage $name: running, log in $log"
