@@ -14,6 +14,7 @@ os.makedirs(out, exist_ok=True)
 colours = {
     "logic": 0x707070, "tap": 0x303030, "broadcast": 0x40c040, "return": 0x4080ff,
     "retime": 0xff40ff, "spare": 0xffffff, "slice": 0xa0a0a0, "port": 0xff0000, "die": 0xc0c0c0,
+    "changed": 0xffff00,
 }
 
 # Build one layer a kind from the boxes
@@ -51,8 +52,14 @@ for kind, colour in colours.items():
 view.max_hier()
 view.zoom_fit()
 
-# Write at about 2 pixels a micron
+# Zoom to a region, given in microns as PICTURE_BOX="x0 y0 x1 y1"
 box = top.dbbox()
-path = f"{out}/epd_{stage}.png"
-view.save_image(path, int(box.width() * 2), int(box.height() * 2))
+scale = float(os.environ.get("PICTURE_SCALE", "2"))
+if os.environ.get("PICTURE_BOX"):
+    box = db.DBox(*map(float, os.environ["PICTURE_BOX"].split()))
+    view.zoom_box(box)
+
+# Write at about 2 pixels a micron, or the scale given
+path = f"{out}/{os.environ.get('PICTURE_NAME', f'epd_{stage}')}.png"
+view.save_image(path, int(box.width() * scale), int(box.height() * scale))
 print(f"top: wrote {path}")

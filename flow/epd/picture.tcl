@@ -50,5 +50,23 @@ foreach bterm [$block getBTerms] {
     write_box $out port [$bpin getBBox]
   }
 }
+# Wires of the nets listed in PICTURE_NETS, drawn over the cells
+if {[info exists ::env(PICTURE_NETS)]} {
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set iterator [odb::new_dbWirePathItr]
+  foreach name [split [string trim [exec cat $::env(PICTURE_NETS)]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "net $name has no wires in $stage.odb"
+    }
+    odb::dbWirePathItr_begin $iterator [$net getWire]
+    while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
+      while {[odb::dbWirePathItr_getNextShape $iterator $path_shape]} {
+        write_box $out changed [odb::dbWirePathShape_shape_get $path_shape]
+      }
+    }
+  }
+}
 close $out
 puts "top: wrote $stage.boxes"

@@ -47,8 +47,13 @@ else:
     view.max_hier()
 view.zoom_fit()
 
-# Write at about 8 pixels a micron, or the scale given
+# Zoom to a region, given in microns as PICTURE_BOX="x0 y0 x1 y1"
 box = view.active_cellview().cell.dbbox()
+if os.environ.get("PICTURE_BOX"):
+    box = db.DBox(*map(float, os.environ["PICTURE_BOX"].split()))
+    view.zoom_box(box)
+
+# Write at about 8 pixels a micron, or the scale given
 path = os.path.join(out, picture_name + ".png")
 view.save_image(path, int(box.width() * scale), int(box.height() * scale))
 print(f"{prefix}: wrote {path}")
