@@ -1103,3 +1103,20 @@ B0 is built from the A0 databases and not from a new synthesis:
 
 B0 has a sign-off configuration of its own with the A0 limits and a frozen
 table. An XOR of the layers below M1 against the A0 GDS must be empty.
+
+Spare-gate change in the top
+----------------------------
+
+The top's layout is built from the base RTL, in which START_LOST is set only
+by ``start_owned && !core_rst_n``, and its last stage (``mend``) adds the term
+for a START that completes while the APB copy of the core reset is low. In
+gates, the set term is an OA21 whose A1 input is ``start_owned``'s QN, and the
+decoded START's inverse is already a net, shared with the stripe handshake's
+request. The stage drives A1 from the nearest free AND2 spare, whose inputs
+are those two nets, so that the OA21 sees ``!(start_owned | start)``. No
+instance is added or moved, only four nets are routed again among the held
+wires, as in the respace stage, and the A0 and B0 tops both carry the change.
+The base RTL is ``rtl/apb_regs.sv`` with ``flow/epd/mend_base.patch``
+reversed. Sign-off proves the final netlist equal to a synthesis of the RTL
+as it stands. A new layout of the top from that RTL needs neither the patch
+nor the stage.
