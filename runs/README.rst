@@ -220,3 +220,13 @@ this file.
      - 0 (slice, in 49 of 242 windows); top not run
      - 7,328 (slice)
      - issue-27.rst
+   * - issue-32
+     - all four
+     - issue 27's top with issue 32's mend on a spare AND2 (mend stage); slices signed off again (SIGNOFF PASS at both); both tops pass every check but drc, which was not run
+     - +20.2 (top, signoff); +39.0 (slice)
+     - 0
+     - +16.5 (top, signoff); +12.2 (slice)
+     - 0
+     - 0 (slice, in 49 of 242 windows); top not run
+     - 4,451 (top), 7,328 (slice)
+     - issue-32.rst

@@ -111,3 +111,92 @@ Sign-off's netlist
 now name ``build/epd/rtl_synth/synth.v``, the synthesis of the RTL as it
 stands (``make epd-rtl-synth``, 16,276 cells against the base's 16,239),
 and CI's early check of the top synthesizes the same.
+
+Sign-off
+--------
+
+Each level's run was made again at ``e1386f8`` (the tree of ``51dd999``
+with the pictures' scripts and this record), on the RTL with both mends.
+The slices' whole runs, with ``--release`` and ``lock``, beside the tops':
+
+.. code-block:: text
+
+   make signoff-slice SIGNOFF_FLAGS=--release SIGNOFF_JOBS=3
+   PASS  bench        15 of 15 items passed, 2041 s
+   PASS  slack        36 of 36 items passed, 4160 s
+   PASS  drc          3 of 3 items passed, 6369 s
+   SIGNOFF PASS epd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   make b0-signoff-slice SIGNOFF_FLAGS=--release SIGNOFF_JOBS=3
+   PASS  bench        15 of 15 items passed, 3150 s
+   PASS  drc          3 of 3 items passed, 6349 s
+   SIGNOFF PASS epd_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both tops ran every check but ``drc`` (``--only`` with the other 32, at 4
+jobs). The bench, now with the sweep, passed on the RTL, and ``gatesim``
+ran it on the synthesized and the final netlists; ``rtl`` and ``equiv``
+proved the mended final netlist equal to the RTL and to its synthesis:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 658 s
+   PASS  bench        16 of 16 items passed, 842 s
+   PASS  equiv        6 of 6 items passed, 1770 s
+   PASS  slack        30 of 30 items passed, 2278 s
+   PASS  gatesim      24 of 24 items passed, 2354 s
+   SIGNOFF FAIL epd (not signed off): 27 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+``levels`` and ``record`` failed because the slices' runs, which they read,
+were still going: ``power`` then counted the top's cells alone (18.3 mW
+against 319.0 mW recorded). The first B0 top run was stopped by the kernel
+for memory while four flat-timing sessions ran beside it, and was made
+again at 6 jobs:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 508 s
+   PASS  equiv        6 of 6 items passed, 1144 s
+   PASS  slack        30 of 30 items passed, 1280 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL epd_b0 (not signed off): 27 passed; failed: power, ir, levels; not applicable: antenna, rebuilt, faults; not run: drc
+
+with ``power``, ``ir`` and ``levels`` in error, since the B0 slice's run had
+not yet written its report. Once both slices' runs had ended, ``--only
+power,ir,levels,record`` with an ``--out`` of its own passed at both tops:
+319.0 mW (A0) and 319.0 mW (B0), 0.82% drop on each rail. So every check
+but ``drc`` has passed at both tops on this layout: 29 at ``epd`` and 30 at
+``epd_b0``. Setup and hold are as in issue 27's runs (+20.2 ps at SS, +16.5
+ps at FF).
+
+``drc`` was not run. On this host the top's deck judged about four of its
+1,300 windows a minute at 6 jobs in issue 27's session, some 56 job-hours a
+top; the two tops' runs would take the whole host for about eight hours.
+Neither top is signed off at this commit.
+
+Flat timing and checks
+----------------------
+
+=============================  ===================================================================
+target                         result
+=============================  ===================================================================
+``make flat-timing``           PASS in func and shift: setup +17.6 ps (func SS), hold +12.2 ps (func
+                               FF); ``scan_en`` insertion 0.95 to 3.66 ns at SS, as in issue 27
+``make b0-flat-timing``        PASS: setup +17.1 ps (func SS), hold +12.2 ps (func FF); 54,224 of 54,224
+                               SE pins timed from ``scan_en``, worst +1,622 ps (SS)
+``make b0-top-xor``            PASS, the B0 top's layers below M1 equal the A0 top's
+``make checks-top``            PASS; one spare in use (``spare_29_and2x2_4``), spares 2.59%, every
+                               point within 28.8 um of a cluster; SLVT 6.0% by count
+``make scan-shift``            PASS at both levels; at the top 45 chains at four ``apb_pclk`` phases
+``make reset-x``               PASS at both levels
+``make handoff``               36 files (``HANDOFF_TARGETS=``, from this build); SS ``core_clk`` mean
+                               register arrival 685.8 ps, as in issue 27
+=============================  ===================================================================
+
+Not run
+-------
+
+- ``drc`` at both tops, so neither top's whole run was made.
+- ``flat_timing_bad.sh`` on the new sign-off inputs.
+- A build of the top from an empty ``build/`` through the base and mend
+  stages. The stages from synthesis to respace were marked current, not run,
+  after the base synthesis gave the layout's netlist again.

@@ -8,23 +8,25 @@ The Antisana-EPD is the attention entropy-parameter decoder of a learned-image d
 
 Release 1.2 (commit `1584e2e`) is the last signed-off release. One `make signoff SIGNOFF_FLAGS=--release` in a clean clone of that commit gave SIGNOFF PASS at `epd_slice` (29 passed), `epd_slice_b0` (30), `epd` (30) and `epd_b0` (31), with every other step passing (runs/release-1.2.rst).
 
-Main has since taken two changes of issue 27, which release 1.2 lacks, and the documents of issue 28:
+Main has since taken two changes of issue 27 and the mend of issue 32, which release 1.2 lacks, and the documents of issue 28:
 
 - The APB register file keeps its record of a started stripe through an APB reset alone, so a core reset that later cuts the stripe sets START_LOST (`6454f9b`). The bench's `reset_apb` run tests it and fails on the earlier RTL.
+- A START that completes while the APB copy of the core reset is low sets START_LOST, since that reset also clears its request (`1c10813`). The bench's `reset_core` run sweeps the core reset across a START write and fails on the earlier RTL at 9 of 28 offsets.
 - The shift mode times `scan_en` from its pin to every scan flop: at the top from each clock's 5,000 ps input delay, bounded to the other clock's flops by one shift period (`9b1f105`), in each slice from a 6,500 ps input delay, and in flat timing across both levels, which fails where an SE pin carries no `scan_en` path or misses (`9d4e0c1`, `4c83e08`).
 
-At these commits, on a slower host than release 1.2's (runs/issue-27.rst):
+The top's layout is issue 27's (laid out at `8e0f735`), with issue 32's change made on a spare AND2 by the mend stage (`51dd999`): only four nets were routed again, and no cell was added or moved. The layout's stages read the base RTL, `apb_regs.sv` before issue 32, and sign-off proves the final netlist equal to a synthesis of the RTL as it stands (doc/specification.rst, Spare-gate change in the top). The B0 top is that layout with the B0 slice.
 
-- The A0 and B0 slices are signed off: `make signoff-slice` and `make b0-signoff-slice` with `--release` gave SIGNOFF PASS at `epd_slice` (29 passed) and `epd_slice_b0` (30). The slices are untouched by the RTL change.
-- The top was laid out again with the mend, through its GDS (`make epd` at `8e0f735`; its stages read nothing that later commits change). The B0 top is that layout with the B0 slice.
-- Both tops ran every sign-off check but `drc`, with `--record`. All passed but `constrained`, which failed on the shift constraints' cut of `scan_en` between the clocks; `9b1f105` bounds those paths instead, and runs of `constrained`, `exceptions`, `slack` and `record` then passed at both tops. The top's `drc` and whole runs of both tops have not been made on this layout, so neither top is signed off at these commits.
-- Flat timing of both steppings, the XORs, the B0 checks' bad inputs, the project's checks and the scan-shift and reset simulations at both levels passed on this layout, and flat timing's two `scan_en` bad cases failed on its sign-off inputs, as they should.
+At commit `e1386f8`, on a slower host than release 1.2's (runs/issue-32.rst):
+
+- The A0 and B0 slices are signed off: `make signoff-slice` and `make b0-signoff-slice` with `--release` gave SIGNOFF PASS at `epd_slice` (29 passed) and `epd_slice_b0` (30). The slices are untouched by both RTL changes.
+- Both tops passed every sign-off check but `drc`: 29 checks at `epd` and 30 at `epd_b0`, against 30 and 31 with `drc` in release 1.2, in a run of every check but `drc` and, for `power`, `ir` and `levels`, which read the slices' whole runs, a second run once those had ended. `drc` has not run on this layout, so neither top is signed off. On this host the top's `drc` judged about four of its 1,300 windows a minute at 6 jobs, some 56 job-hours for each top, which does not fit a session beside the rest.
+- Flat timing of both steppings, the B0 top's base-layer XOR, the project's checks of the top and the scan-shift and reset simulations at both levels passed on the mended layout.
 
 `signoff/pending` is empty, since no check fails at these commits.
 
 ## Targets
 
-The slices' figures come from release 1.2's sign-off runs and checks (runs/release-1.2.rst); their sign-off runs at the commits of issue 27 gave the same figures, but the timed endpoints with `scan_en` timed in the shift mode. The tops' figures come from the runs of issue 27's layout (runs/issue-27.rst): sign-off with every check but `drc` at `8e0f735`, its `slack` again at `9b1f105`, and the project's checks; the tops' DRC row is release 1.2's, since `drc` has not run whole on the new layout. Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates. B0 differs from A0 only inside the slice, so its top shares A0's top figures except where a row gives its own.
+The slices' figures come from release 1.2's sign-off runs and checks (runs/release-1.2.rst); their sign-off runs at the commits of issues 27 and 32 gave the same figures, but the timed endpoints with `scan_en` timed in the shift mode. The tops' figures come from the runs of the mended layout at `e1386f8` (runs/issue-32.rst): sign-off with every check but `drc`, and the project's checks; the tops' DRC row is release 1.2's, since `drc` has not run on the new layout. Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates. B0 differs from A0 only inside the slice, so its top shares A0's top figures except where a row gives its own.
 
 | target | limit | A0 slice | A0 top | B0 slice | B0 top | source |
 |---|---|---|---|---|---|---|
@@ -44,7 +46,7 @@ The slices' figures come from release 1.2's sign-off runs and checks (runs/relea
 | cell area | planned 28,000 cells a slice, 14,000 top | 7,327.8 um2 (47,934 cells synthesized) | 4,450.9 um2 of the top's own cells | 0 cells added, removed, resized or moved | 0 cells added, removed or moved | `signoff` size, goals, frozen |
 | SLVT share | at most 35% | 17.6% | 6.0% | | | `scripts/check_vt.tcl` |
 | outline | die_area_um2 goal | 109.51 x 215.19 um, 23,566 um2 | L of 564.6 x 1,139.7 um, 234,236 um2; bounding box 643,485 um2; 26 channels, widest 11.88 um | same | same | `signoff` goals, `scripts/check_outline.tcl` |
-| spare cells | 2-3% of cell area, a cluster within 30 um | 2.09%, 25.1 um | 2.59%, 28.8 um | | | `scripts/check_spares.tcl` |
+| spare cells | 2-3% of cell area, a cluster within 30 um | 2.09%, 25.1 um | 2.59%, 28.8 um; one AND2 in use (issue 32) | | | `scripts/check_spares.tcl` |
 | B0 changes | at most 30 spare gates each, no cell added, moved or resized | | | floor 14 spares, rounding 1 tie-low, 35 nets rerouted | XOR clean below M1 | `make b0-eco`, `signoff` goals, `scripts/base_xor.py` |
 | scan chains | at most 1,500 flops | 5 chains | 45 chains at four `apb_pclk` phases | | | `make scan-shift` |
 | mutants, all and control | 85% of 30, 70% of 20 | 96.7% (29 of 30, one more proved equivalent), 95.0% | 90.0% (27 of 30), 95.0% | 96.7%, 95.0% | 90.0%, 95.0% | `signoff` mutants, in each level's run |
@@ -56,7 +58,7 @@ The mutant figures differ between the levels because each level's run draws its 
 
 Nothing is in `signoff/pending`. These items stand, and none of them is a failing check:
 
-- Issue 27 is not closed. Both tops need whole sign-off runs on the new layout (`make signoff-top` and `make b0-signoff-top` with `--release`); `drc` has not run whole on it. The hand-off views were written from this build (`make handoff HANDOFF_TARGETS=`). On the slower host a whole top run did not fit the session that built the layout: a `drc` run alone on the A0 top judged about four of its 1,300 windows a minute at 6 jobs, and was stopped without a verdict (runs/issue-27.rst).
+- Issues 27 and 32 are not closed. Both tops need whole sign-off runs on the mended layout (`make signoff-top` and `make b0-signoff-top` with `--release`), and `drc` has not run on it. Started with a session on a host like this one, both runs take about four hours of the whole host each; on release 1.2's AMD host a whole top run took about an hour (runs/issue-27.rst, runs/issue-32.rst). The hand-off views in `build/handoff` were written from this build (`make handoff HANDOFF_TARGETS=`).
 - The slices' shift constraints assume that the top's tree brings `scan_en` to each slice pin within 1,500 ps. In flat timing of the routed top, the earliest SE pins inside `u_slice_4` and `u_slice_6` are reached 1,503 and 1,611 ps after the top's pin at SS, so the top may take more than its share there; the arrival at the slice pin is not reported on its own. The whole path, which the port budget bounds, keeps +1,622 ps at SS, and flat timing, which fails on any SE pin that misses it, is the check that binds.
 - The slice flow still frees `scan_en` for its repair with a 6.5 ns bound, and the comment in `flow/scripts/load.tcl` still calls that the shift mode's budget, which is now 3,500 ps inside the slice. The bound does not bind (the slice's path takes 2.21 ns at SS), and any edit there reruns the whole slice, so it is left for the slice's next change.
 - The top of issue 27 is the first whole top built with `3c0026e`, which merges the procedures that the reroute, balance, tree and respace stages shared as copies. It was built once, across two sessions; it has not been built a second time to compare.
