@@ -188,9 +188,19 @@ target                         result
                                point within 28.8 um of a cluster; SLVT 6.0% by count
 ``make scan-shift``            PASS at both levels; at the top 45 chains at four ``apb_pclk`` phases
 ``make reset-x``               PASS at both levels
+``make checks-bad``            PASS, each of the 8 bad inputs failed its check, after two of them
+                               were mended (below)
 ``make handoff``               36 files (``HANDOFF_TARGETS=``, from this build); SS ``core_clk`` mean
                                register arrival 685.8 ps, as in issue 27
 =============================  ===================================================================
+
+``make checks-bad`` first stopped on two bad inputs that no longer fit the
+slice of issue 27: ``spares_unstitched`` named spare flops
+(``spare_0_sdfhx1_70``) that this slice numbers differently, so it is now
+built from the first SDFHx1 of clusters 0 and 1; and ``b0_detour``, ten
+buffers in front of each exponent register, took the slack into them from
+400.9 to 149.8 ps, which ``check_b0`` rightly passed against its 120 ps bar.
+With twenty buffers the check fails as it should (-128.5 ps).
 
 Not run
 -------

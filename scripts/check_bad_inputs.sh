@@ -129,15 +129,25 @@ expect_fail check_spares spares_deleted "CHECK_LEVEL=epd_slice CHECK_DB=$work/sp
   "from the nearest spare cluster" "spares take"
 
 # Take spare flops off the clock tree and the chain
+# The flops' index in a cluster follows the cluster's size, so the first
+# SDFHx1 of clusters 0 and 1 is looked up.
 make_bad spares_unstitched "$slice_build/final.odb" <<'EOF'
+proc first_flop {block cluster} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_${cluster}_sdfhx1_* [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no spare flop in cluster $cluster"
+}
 set clock [[$block findBTerm core_clk] getNet]
-set flop [$block findInst spare_0_sdfhx1_70]
-[$flop findITerm CLK] disconnect
-[$flop findITerm CLK] connect $clock
-set flop [$block findInst spare_1_sdfhx1_70]
-[$flop findITerm SI] disconnect
-[$flop findITerm SI] connect [$block findNet spare_1_low]
-puts "bad: spare_0_sdfhx1_70 clocked from the port, spare_1_sdfhx1_70 scanning a tie"
+set unclocked [first_flop $block 0]
+[$unclocked findITerm CLK] disconnect
+[$unclocked findITerm CLK] connect $clock
+set unstitched [first_flop $block 1]
+[$unstitched findITerm SI] disconnect
+[$unstitched findITerm SI] connect [$block findNet spare_1_low]
+puts "bad: [$unclocked getName] clocked from the port, [$unstitched getName] scanning a tie"
 EOF
 expect_fail check_spares spares_unstitched "CHECK_LEVEL=epd_slice CHECK_DB=$work/spares_unstitched.odb" \
   "not on clock-tree leaves" "not stitched into a chain"
@@ -189,7 +199,9 @@ puts "bad: $cut accumulator D pins of lane 5 moved to a floating net"
 EOF
 expect_fail check_b0 b0_lane "CHECK_BUILD=$slice_build CHECK_DB=$work/b0_lane.odb" "not lanes 5"
 
-# Add a detour of ten buffers in front of every exponent register
+# Add a detour of twenty buffers in front of every exponent register
+# Ten took about 250 ps, which left the slice of issue 27 at 149.8 ps, over
+# the 120 ps bar.
 make_bad b0_detour "$slice_build/final.odb" <<'EOF'
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set added 0
@@ -199,7 +211,7 @@ foreach inst [$block getInsts] {
   set net [$pin getNet]
   $pin disconnect
   lassign [$inst getLocation] x y
-  for {set i 0} {$i < 10} {incr i} {
+  for {set i 0} {$i < 20} {incr i} {
     set cell [odb::dbInst_create $block $buffer bad_detour_$added]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
