@@ -20,7 +20,7 @@ At commit `e1386f8`, on a slower host than release 1.2's (runs/issue-32.rst):
 
 - The A0 and B0 slices are signed off: `make signoff-slice` and `make b0-signoff-slice` with `--release` gave SIGNOFF PASS at `epd_slice` (29 passed) and `epd_slice_b0` (30). The slices are untouched by both RTL changes.
 - Both tops passed every sign-off check but `drc`: 29 checks at `epd` and 30 at `epd_b0`, against 30 and 31 with `drc` in release 1.2, in a run of every check but `drc` and, for `power`, `ir` and `levels`, which read the slices' whole runs, a second run once those had ended. `drc` has not run on this layout, so neither top is signed off. On this host the top's `drc` judged about four of its 1,300 windows a minute at 6 jobs, some 56 job-hours for each top, which does not fit a session beside the rest.
-- Flat timing of both steppings, the B0 top's base-layer XOR, the project's checks of the top and the scan-shift and reset simulations at both levels passed on the mended layout.
+- Flat timing of both steppings, the B0 top's base-layer XOR, the project's checks of the top and the scan-shift and reset simulations at both levels passed on the mended layout, and `make checks-bad` passed once two of its bad inputs were mended to fit the current slice (`b7521bf`).
 
 `signoff/pending` is empty, since no check fails at these commits.
 
