@@ -82,7 +82,7 @@ make checks-bad     # show that each of the project's own checks fails on a bad 
 
 A release is built with `make signoff SIGNOFF_FLAGS=--release` in a clean checkout whose `build/` is empty. On a 15-core AMD EPYC with 47 GB it took about 4.3 hours. On a 15-core Intel Xeon at 2.0 GHz the slice flow took 91 minutes and the top's reroute stage 3.1 times as long as on the AMD host, so a whole release would not fit a session there. `build/logs/signoff/host.txt` records the host's CPU, memory and tool versions, and each step's log lies beside it.
 
-Each flow stage is redone only when the content of its inputs or its command changes. The placer and router repeat exactly only at a fixed thread count, so the counts are pinned: the slice flow at 6 threads (`SLICE_THREADS`), the top at 6 (`TOP_CORES`), the top's reroute, balance and ECO stages at 12 (`TOP_ROUTE_CORES`, `TOP_ECO_CORES`) and its respace route at 8 (`TOP_RESPACE_CORES`). What was seen to repeat, and what was not, is in runs/release-1.2.rst.
+Each flow stage is redone only when the content of its inputs or its command changes. The placer and router repeat exactly only at a fixed thread count, so the counts are pinned: the slice flow at 6 threads (`SLICE_THREADS`), the top at 6 (`TOP_CORES`), the top's reroute, balance and ECO stages at 12 (`TOP_ROUTE_CORES`, `TOP_ECO_CORES`) and its respace and mend routes at 8 (`TOP_RESPACE_CORES`). `STAGE_RESTAMP=1` marks the stages that a make target would run as current without running them, for a change of the stage definitions that leaves their results as they are; it served once, when the top's layout stages were given the base RTL of issue 32 (runs/issue-32.rst). What was seen to repeat, and what was not, is in runs/release-1.2.rst.
 
 `make ci` runs the model's self-checks, regenerates the test cases and compares them, runs the testbench through `signoff` at both levels, the coverage and mutant checks, the slice flow from a clean build through placement with its early checks, and the top's synthesis with its early sign-off. It takes about 15 minutes with an empty HOME.
 
