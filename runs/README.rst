@@ -222,11 +222,11 @@ this file.
      - issue-27.rst
    * - issue-32
      - all four
-     - issue 27's top with issue 32's mend on a spare AND2 (mend stage); slices signed off again (SIGNOFF PASS at both); both tops pass every check but drc, which was not run
+     - issue 27's top with issue 32's mend on a spare AND2 (mend stage); slices signed off again at e1386f8, tops at 73a5081 (SIGNOFF PASS at all four, --release)
      - +20.2 (top, signoff); +39.0 (slice)
      - 0
      - +16.5 (top, signoff); +12.2 (slice)
      - 0
-     - 0 (slice, in 49 of 242 windows); top not run
+     - 0 (top, in 1,300 of 6,498 windows; slice, in 49 of 242); LVS clean
      - 4,451 (top), 7,328 (slice)
      - issue-32.rst

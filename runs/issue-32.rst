@@ -1,8 +1,8 @@
 issue-32: a START accepted as the core reset reaches the APB side
 ===================================================================
 
-This record covers the mend of issue 32 and the runs made on it in one
-session, on the 2.0 GHz Intel Xeon host of issue 27. The top of issue 27
+This record covers the mend of issue 32 and the runs made on it in two
+sessions, on the 2.0 GHz Intel Xeon host of issue 27. The top of issue 27
 had been laid out and routed without this mend, so the change was made on
 that routed top by a metal-only ECO on a spare gate, and the top was not
 laid out again. Every slack and power figure rests on the typical-only
@@ -168,10 +168,57 @@ but ``drc`` has passed at both tops on this layout: 29 at ``epd`` and 30 at
 ``epd_b0``. Setup and hold are as in issue 27's runs (+20.2 ps at SS, +16.5
 ps at FF).
 
-``drc`` was not run. On this host the top's deck judged about four of its
-1,300 windows a minute at 6 jobs in issue 27's session, some 56 job-hours a
-top; the two tops' runs would take the whole host for about eight hours.
-Neither top is signed off at this commit.
+``drc`` was not run in that session, so neither top was signed off at
+``e1386f8``.
+
+Whole runs of the tops
+----------------------
+
+In the next session both tops' whole runs were made at ``73a5081``, whose
+tree differs from ``e1386f8`` only in the README, the specification's text,
+this record, the runs table and ``scripts/check_bad_inputs.sh``; no stage
+input and no sign-off input changed. Every stage reported itself up to date,
+so the layout is the one above. The two runs went side by side at 7 jobs
+each, after the slices' reports of ``e1386f8`` that they read:
+
+.. code-block:: text
+
+   make signoff-top SIGNOFF_FLAGS=--release
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 496 s
+   PASS  gatesim      24 of 24 items passed, 715 s
+   PASS  slack        30 of 30 items passed, 1038 s
+   PASS  power        4 of 4 items passed, 1207 s
+   PASS  mutants      2 of 2 items passed, 1508 s
+   PASS  lvs          7 of 7 items passed, 1776 s
+   PASS  ir           2 of 2 items passed, 1808 s
+   PASS  routing      6 of 6 items passed, 1820 s
+   PASS  drc          3 of 3 items passed, 9782 s
+           note: the deck ran on 1300 of the die's 6498 windows; --seed draws others
+           note: 151574 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS epd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   make b0-signoff-top SIGNOFF_FLAGS=--release
+   PASS  frozen       8 of 8 items passed, 397 s
+   PASS  equiv        6 of 6 items passed, 1081 s
+   PASS  lvs          7 of 7 items passed, 1979 s
+   PASS  drc          3 of 3 items passed, 9888 s
+           note: 151573 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS epd_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both tops are signed off: ``epd`` with 30 checks passed and ``epd_b0`` with
+31, as in release 1.2. The deck found no judged marker in its 1,300 of 6,498
+windows at either top, and both GDS files hold every wire, via, pin and cell
+of their databases. The figures are those of the runs at ``e1386f8``: setup
++20.2 ps (func SS), hold +16.5 ps (FF), 318.99 mW (A0) and 319.03 mW (B0) on
+the workload at TT, 0.82% drop on each rail, mutants 90% of 30 and 95% of
+20. Each run took about 2 hours 45 minutes, most of it in ``drc``, which
+judged about seven windows a minute at each top with the two side by side;
+issue 27's estimate of four a minute came from a run made beside other work.
 
 Flat timing and checks
 ----------------------
@@ -202,11 +249,37 @@ buffers in front of each exponent register, took the slack into them from
 400.9 to 149.8 ps, which ``check_b0`` rightly passed against its 120 ps bar.
 With twenty buffers the check fails as it should (-128.5 ps).
 
+Flat timing on bad inputs
+-------------------------
+
+After the whole runs, ``scripts/flat_timing_bad.sh`` ran with
+``FLAT_SLICE_OUT=build/signoff/epd_slice FLAT_TOP_OUT=build/signoff/epd
+FLAT_LIBS=build/epd_slice/synth.libs FLAT_ALLOW_NO_TOP_SPEF=0``, so that its
+development cases, whose usual inputs are not in this build, read the
+sign-off inputs as its other cases do. Each of the ten bad inputs failed
+with its own message:
+
+.. code-block:: text
+
+   flat_timing_bad: missing_spef failed as expected: flat_timing: FAIL missing build/flat/bad/slice_no_ff/parasitics/FF.spef
+   flat_timing_bad: no_top_spef failed as expected: flat_timing: FAIL missing build/flat/bad/top_no_spef/parasitics/SS.spef
+   flat_timing_bad: tight_constraints failed as expected: flat_timing: func SS FAIL setup slack -471.2 ps at 44046 endpoints
+   flat_timing_bad: tight_constraints failed as expected: flat_timing: func SS FAIL clock_slew core_clk over 20 ps at 60625 pins, see clock_slew.rpt
+   flat_timing_bad: lost_parasitics failed as expected: flat_timing: func SS FAIL 800 loaded drivers lack parasitics, see parasitics_missing.rpt
+   flat_timing_bad: garbled_reports failed as expected: flat_timing: func SS FAIL clock latency report for core_clk not parsed, see clock.rpt
+   flat_timing_bad: garbled_reports failed as expected: flat_timing: func SS FAIL parasitic annotation line not parsed: Parasitics: most nets annotated
+   flat_timing_bad: crash failed as expected: flat_timing: func SS FAIL sta crashed (segmentation fault)
+   flat_timing_bad: late_slice failed as expected: flat_timing: func FF FAIL skew_budget u_slice_3 D +151.3 ps outside -28 to +82 ps
+   flat_timing_bad: enable_held failed as expected: flat_timing: shift SS FAIL scan_enable no timed path from scan_en
+   flat_timing_bad: enable_late failed as expected: flat_timing: shift SS FAIL scan_enable slack -2439.05 ps at u_slice_6/u_control.weight_high[59]$_DFFE_PP_/SE
+   flat_timing_bad: failed as expected
+
+A CI dry run (a clean clone of ``73a5081``, an empty HOME, ``bash .ci/run``)
+passed in the same session.
+
 Not run
 -------
 
-- ``drc`` at both tops, so neither top's whole run was made.
-- ``flat_timing_bad.sh`` on the new sign-off inputs.
 - A build of the top from an empty ``build/`` through the base and mend
   stages. The stages from synthesis to respace were marked current, not run,
   after the base synthesis gave the layout's netlist again.

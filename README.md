@@ -8,6 +8,8 @@ The Antisana-EPD is the attention entropy-parameter decoder of a learned-image d
 
 Release 1.2 (commit `1584e2e`) is the last signed-off release. One `make signoff SIGNOFF_FLAGS=--release` in a clean clone of that commit gave SIGNOFF PASS at `epd_slice` (29 passed), `epd_slice_b0` (30), `epd` (30) and `epd_b0` (31), with every other step passing (runs/release-1.2.rst).
 
+Main is signed off at every level of both steppings with the changes below: SIGNOFF PASS with `--release` at `epd_slice` (29 passed) and `epd_slice_b0` (30) at `e1386f8`, and at `epd` (30) and `epd_b0` (31) at `73a5081`, whose tree differs from `e1386f8` in no stage or sign-off input (runs/issue-32.rst). These runs were made in a build carried across sessions, not in one clean clone as a release's are.
+
 Main has since taken two changes of issue 27 and the mend of issue 32, which release 1.2 lacks, and the documents of issue 28:
 
 - The APB register file keeps its record of a started stripe through an APB reset alone, so a core reset that later cuts the stripe sets START_LOST (`6454f9b`). The bench's `reset_apb` run tests it and fails on the earlier RTL.
@@ -16,17 +18,17 @@ Main has since taken two changes of issue 27 and the mend of issue 32, which rel
 
 The top's layout is issue 27's (laid out at `8e0f735`), with issue 32's change made on a spare AND2 by the mend stage (`51dd999`): only four nets were routed again, and no cell was added or moved. The layout's stages read the base RTL, `apb_regs.sv` before issue 32, and sign-off proves the final netlist equal to a synthesis of the RTL as it stands (doc/specification.rst, Spare-gate change in the top). The B0 top is that layout with the B0 slice.
 
-At commit `e1386f8`, on a slower host than release 1.2's (runs/issue-32.rst):
+On a slower host than release 1.2's (runs/issue-32.rst):
 
-- The A0 and B0 slices are signed off: `make signoff-slice` and `make b0-signoff-slice` with `--release` gave SIGNOFF PASS at `epd_slice` (29 passed) and `epd_slice_b0` (30). The slices are untouched by both RTL changes.
-- Both tops passed every sign-off check but `drc`: 29 checks at `epd` and 30 at `epd_b0`, against 30 and 31 with `drc` in release 1.2, in a run of every check but `drc` and, for `power`, `ir` and `levels`, which read the slices' whole runs, a second run once those had ended. `drc` has not run on this layout, so neither top is signed off. On this host the top's `drc` judged about four of its 1,300 windows a minute at 6 jobs, some 56 job-hours for each top, which does not fit a session beside the rest.
-- Flat timing of both steppings, the B0 top's base-layer XOR, the project's checks of the top and the scan-shift and reset simulations at both levels passed on the mended layout, and `make checks-bad` passed once two of its bad inputs were mended to fit the current slice (`b7521bf`).
+- The A0 and B0 slices are signed off at `e1386f8`: `make signoff-slice` and `make b0-signoff-slice` with `--release` gave SIGNOFF PASS at `epd_slice` (29 passed) and `epd_slice_b0` (30). The slices are untouched by both RTL changes.
+- Both tops are signed off at `73a5081`: `make signoff-top` and `make b0-signoff-top` with `--release` gave SIGNOFF PASS at `epd` (30 passed) and `epd_b0` (31), `drc` with no judged marker in 1,300 of 6,498 windows. Each run took about 2 hours 45 minutes at 7 jobs, the two side by side.
+- Flat timing of both steppings, the B0 top's base-layer XOR, the project's checks of the top and the scan-shift and reset simulations at both levels passed on the mended layout, and `make checks-bad` passed once two of its bad inputs were mended to fit the current slice (`b7521bf`), at `e1386f8`. `scripts/flat_timing_bad.sh`, run on the sign-off inputs of `73a5081` (slices' and A0 top's runs) for all ten of its cases, saw each bad input fail flat timing with its own message.
 
 `signoff/pending` is empty, since no check fails at these commits.
 
 ## Targets
 
-The slices' figures come from release 1.2's sign-off runs and checks (runs/release-1.2.rst); their sign-off runs at the commits of issues 27 and 32 gave the same figures, but the timed endpoints with `scan_en` timed in the shift mode. The tops' figures come from the runs of the mended layout at `e1386f8` (runs/issue-32.rst): sign-off with every check but `drc`, and the project's checks; the tops' DRC row is release 1.2's, since `drc` has not run on the new layout. Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates. B0 differs from A0 only inside the slice, so its top shares A0's top figures except where a row gives its own.
+The slices' figures come from release 1.2's sign-off runs and checks (runs/release-1.2.rst); their sign-off runs at the commits of issues 27 and 32 gave the same figures, but the timed endpoints with `scan_en` timed in the shift mode. The tops' figures come from the runs of the mended layout (runs/issue-32.rst): the whole sign-off runs at `73a5081`, which gave the same figures as the runs at `e1386f8`, and the project's checks at `e1386f8`. Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates. B0 differs from A0 only inside the slice, so its top shares A0's top figures except where a row gives its own.
 
 | target | limit | A0 slice | A0 top | B0 slice | B0 top | source |
 |---|---|---|---|---|---|---|
@@ -37,7 +39,7 @@ The slices' figures come from release 1.2's sign-off runs and checks (runs/relea
 | flat timing across the levels | no negative slack, each slice within its skew window, every SE pin timed from `scan_en` | | PASS in func and shift: setup +17.6 ps (func SS), hold +12.2 ps (FF); each slice within its window (D -11.0 to +15.4 ps at SS, -2.3 to +16.8 ps at FF); 54,224 of 54,224 SE pins, worst +1,622 ps (SS) | | PASS: setup +17.1 ps (func SS), hold +12.2 ps (FF); each slice within its window; 54,224 of 54,224 SE pins, worst +1,622 ps (SS) | `make flat-timing`, `make b0-flat-timing` |
 | port skew, clock-pin slew | 44.4 ps, 60 ps | pass | pass | pass | pass | `signoff` clocks |
 | slew, capacitance, fanout | Liberty and SDC limits | pass | pass; worst hop 299.5 ps against 320 ps | pass | pass | `signoff` electrical |
-| DRC | no class beyond a stock block's | 0 judged markers in 49 of 242 windows | release 1.2: 0 judged markers in 1,300 of 6,498 windows; not run whole on the new layout | 0 in 49 of 242 | release 1.2: 0 in 1,300 of 6,498 | `signoff` drc |
+| DRC | no class beyond a stock block's | 0 judged markers in 49 of 242 windows | 0 judged markers in 1,300 of 6,498 windows | 0 in 49 of 242 | 0 in 1,300 of 6,498 | `signoff` drc |
 | LVS, equivalence | pass | pass, pass | pass, pass | pass, pass to the B0 RTL | pass, pass to the B0 RTL | `signoff` lvs, equiv |
 | routing layers | M6 slice, M7 top | pass | pass, 0 router markers | pass | pass | `signoff` routing |
 | static IR drop, worst of each rail | 2% slice, 1% top; 3% per rail for both levels together | VDD 0.42%, VSS 0.49% | VDD 0.82%, VSS 0.82% | VDD 0.42%, VSS 0.49% | VDD 0.82%, VSS 0.82% | `signoff` ir; both levels together VDD 1.24%, VSS 1.31% |
@@ -58,7 +60,7 @@ The mutant figures differ between the levels because each level's run draws its 
 
 Nothing is in `signoff/pending`. These items stand, and none of them is a failing check:
 
-- Issues 27 and 32 are not closed. Both tops need whole sign-off runs on the mended layout (`make signoff-top` and `make b0-signoff-top` with `--release`), and `drc` has not run on it. Started with a session on a host like this one, both runs take about four hours of the whole host each; on release 1.2's AMD host a whole top run took about an hour (runs/issue-27.rst, runs/issue-32.rst). The hand-off views in `build/handoff` were written from this build (`make handoff HANDOFF_TARGETS=`).
+- The mended top has not been built from an empty `build/`. Its stages from synthesis to respace were marked current (`STAGE_RESTAMP=1`) after the base synthesis gave the layout's netlist again, and the base and mend stages ran once, in the build that was signed off (runs/issue-32.rst). The hand-off views in `build/handoff` were written from this build (`make handoff HANDOFF_TARGETS=`).
 - The slices' shift constraints assume that the top's tree brings `scan_en` to each slice pin within 1,500 ps. In flat timing of the routed top, the earliest SE pins inside `u_slice_4` and `u_slice_6` are reached 1,503 and 1,611 ps after the top's pin at SS, so the top may take more than its share there; the arrival at the slice pin is not reported on its own. The whole path, which the port budget bounds, keeps +1,622 ps at SS, and flat timing, which fails on any SE pin that misses it, is the check that binds.
 - The slice flow still frees `scan_en` for its repair with a 6.5 ns bound, and the comment in `flow/scripts/load.tcl` still calls that the shift mode's budget, which is now 3,500 ps inside the slice. The bound does not bind (the slice's path takes 2.21 ns at SS), and any edit there reruns the whole slice, so it is left for the slice's next change.
 - The top of issue 27 is the first whole top built with `3c0026e`, which merges the procedures that the reroute, balance, tree and respace stages shared as copies. It was built once, across two sessions; it has not been built a second time to compare.
