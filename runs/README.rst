@@ -222,7 +222,7 @@ this file.
      - issue-27.rst
    * - issue-32
      - all four
-     - issue 27's top with issue 32's mend on a spare AND2 (mend stage); slices signed off again at e1386f8, tops at 73a5081 (SIGNOFF PASS at all four, --release)
+     - issue 27's top with issue 32's mend on a spare AND2 (mend stage); slices signed off again at e1386f8 and 9123a3e, tops at 73a5081 (SIGNOFF PASS at all four, --release)
      - +20.2 (top, signoff); +39.0 (slice)
      - 0
      - +16.5 (top, signoff); +12.2 (slice)

@@ -220,6 +220,30 @@ the workload at TT, 0.82% drop on each rail, mutants 90% of 30 and 95% of
 judged about seven windows a minute at each top with the two side by side;
 issue 27's estimate of four a minute came from a run made beside other work.
 
+The slices' whole runs were then made once more, at ``9123a3e`` (this
+record's first account of the runs above, and no other change), each with
+an ``--out`` of its own so that the reports that the tops' runs had read
+stayed in place, side by side at 7 jobs:
+
+.. code-block:: text
+
+   signoff run signoff/epd_slice.toml -j 7 --release --out build/signoff/epd_slice_s16
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 706 s
+   PASS  drc          3 of 3 items passed, 2020 s
+   PASS  mutants      2 of 2 items passed, 2058 s
+   SIGNOFF PASS epd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/epd_slice_b0.toml -j 7 --release (-D as make b0-signoff-slice) --out build/signoff/epd_slice_b0_s16
+   PASS  frozen       7 of 7 items passed, 385 s
+   PASS  drc          3 of 3 items passed, 2011 s
+   SIGNOFF PASS epd_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Their figures equal those at ``e1386f8``: setup +39.0 ps (A0) and +39.1 ps
+(B0), hold +12.2 ps, 37.59 mW, 0 judged markers in 49 of 242 windows. Each
+run took about 34 minutes, against an hour and three quarters at 3 jobs
+beside the tops' runs in the session before.
+
 Flat timing and checks
 ----------------------
 

@@ -8,7 +8,7 @@ The Antisana-EPD is the attention entropy-parameter decoder of a learned-image d
 
 Release 1.2 (commit `1584e2e`) is the last signed-off release. One `make signoff SIGNOFF_FLAGS=--release` in a clean clone of that commit gave SIGNOFF PASS at `epd_slice` (29 passed), `epd_slice_b0` (30), `epd` (30) and `epd_b0` (31), with every other step passing (runs/release-1.2.rst).
 
-Main is signed off at every level of both steppings with the changes below: SIGNOFF PASS with `--release` at `epd_slice` (29 passed) and `epd_slice_b0` (30) at `e1386f8`, and at `epd` (30) and `epd_b0` (31) at `73a5081`, whose tree differs from `e1386f8` in no stage or sign-off input (runs/issue-32.rst). These runs were made in a build carried across sessions, not in one clean clone as a release's are.
+Main is signed off at every level of both steppings with the changes below: SIGNOFF PASS with `--release` at `epd` (30 passed) and `epd_b0` (31) at `73a5081`, and at `epd_slice` (29) and `epd_slice_b0` (30) at `e1386f8` and again at `9123a3e`. The trees of these three commits differ in no stage or sign-off input (runs/issue-32.rst). These runs were made in a build carried across sessions, not in one clean clone as a release's are.
 
 Main has since taken two changes of issue 27 and the mend of issue 32, which release 1.2 lacks, and the documents of issue 28:
 
@@ -20,7 +20,7 @@ The top's layout is issue 27's (laid out at `8e0f735`), with issue 32's change m
 
 On a slower host than release 1.2's (runs/issue-32.rst):
 
-- The A0 and B0 slices are signed off at `e1386f8`: `make signoff-slice` and `make b0-signoff-slice` with `--release` gave SIGNOFF PASS at `epd_slice` (29 passed) and `epd_slice_b0` (30). The slices are untouched by both RTL changes.
+- The A0 and B0 slices are signed off at `e1386f8` and at `9123a3e`: the slices' sign-off runs with `--release` gave SIGNOFF PASS at `epd_slice` (29 passed) and `epd_slice_b0` (30) both times, with the same figures. The slices are untouched by both RTL changes.
 - Both tops are signed off at `73a5081`: `make signoff-top` and `make b0-signoff-top` with `--release` gave SIGNOFF PASS at `epd` (30 passed) and `epd_b0` (31), `drc` with no judged marker in 1,300 of 6,498 windows. Each run took about 2 hours 45 minutes at 7 jobs, the two side by side.
 - Flat timing of both steppings, the B0 top's base-layer XOR, the project's checks of the top and the scan-shift and reset simulations at both levels passed on the mended layout, and `make checks-bad` passed once two of its bad inputs were mended to fit the current slice (`b7521bf`), at `e1386f8`. `scripts/flat_timing_bad.sh`, run on the sign-off inputs of `73a5081` (slices' and A0 top's runs) for all ten of its cases, saw each bad input fail flat timing with its own message.
 
