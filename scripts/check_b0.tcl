@@ -182,9 +182,10 @@ if {$on_root == 0} {
   puts "check_b0: no clock tree ($on_root registers on the core_clk port), ideal clock"
 }
 
-# Find the worst setup path of a group as {slack startpoint endpoint}
-proc worst {direction pins} {
-  set ends [find_timing_paths $direction $pins -path_delay max -group_path_count 1 -endpoint_path_count 1]
+# Find the worst setup (or, with min, hold) path of a group as
+# {slack startpoint endpoint}
+proc worst {direction pins {delay max}} {
+  set ends [find_timing_paths $direction $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
   set result {}
   foreach end $ends {
     set slack [get_property $end slack]
@@ -215,12 +216,40 @@ set groups [list \
 
 # Record the slack under the respin margin of the constraints
 set constrained {}
+set constrained_hold {}
 foreach {name direction pins} $groups {
   dict set constrained $name [worst $direction $pins]
+  if {$direction eq "-to"} {
+    dict set constrained_hold $name [worst $direction $pins min]
+  }
 }
 
 # Take the respin margin off so that only the clock's own uncertainty applies
-unset_clock_uncertainty -setup $respin_clocks
+# An uncertainty set on a pin takes the place of the clock's there, so both
+# the setup and the hold values come off the pins.
+unset_clock_uncertainty $respin_clocks
+
+# The respin margin is for setup alone: the hold uncertainty at the respin
+# registers must be the clock's, so their hold slack does not move
+foreach {name direction pins} $groups {
+  if {$direction ne "-to"} continue
+  set before [dict get $constrained_hold $name]
+  set after [worst $direction $pins min]
+  if {![llength $before] || ![llength $after]} {
+    fail "no timed hold path $name"
+    continue
+  }
+  set shift [expr {[lindex $before 0] - [lindex $after 0]}]
+  set message [format "hold slack %s %.1f ps at SS under the constraints, %.1f ps with the clock's own uncertainty" \
+    $name [lindex $before 0] [lindex $after 0]]
+  if {abs($shift) > 0.05} {
+    fail "$message: the constraints' hold uncertainty at the respin registers is not the clock's"
+  } else {
+    pass $message
+  }
+}
+
+# Judge the setup slack under the clock's own uncertainty
 foreach {name direction pins} $groups {
   set result [worst $direction $pins]
   if {![llength $result]} {

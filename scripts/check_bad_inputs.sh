@@ -227,6 +227,18 @@ EOF
 expect_fail check_b0 b0_detour "CHECK_BUILD=$slice_build CHECK_DB=$work/b0_detour.odb" \
   "into the exponent registers .* below 120 ps"
 
+# Give the respin registers their setup margin alone
+# Their pins then lose the clock's hold uncertainty as well.
+sdc=flow/sdc/epd_slice_func.sdc
+echo "check_bad_inputs: building b0_hold from $sdc"
+sed '/^set_clock_uncertainty -hold 8 \$respin_registers$/d' "$sdc" > "$work/b0_hold.sdc"
+if cmp -s "$sdc" "$work/b0_hold.sdc"; then
+  echo "check_bad_inputs: FAIL: could not build b0_hold, $sdc has no hold uncertainty line for the respin registers"
+  exit 1
+fi
+expect_fail check_b0 b0_hold "CHECK_BUILD=$slice_build CHECK_SDC=$work/b0_hold.sdc" \
+  "into the exponent registers .* hold uncertainty at the respin registers is not the clock's"
+
 if ((unexpected)); then
   echo "check_bad_inputs: FAIL ($unexpected)"
   exit 1

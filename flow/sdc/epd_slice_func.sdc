@@ -15,9 +15,13 @@ set_case_analysis 0 [get_ports scan_en]
 # Respin margin
 # B0 puts a compare and a gate from spare cells between the exponent tables
 # and their registers, a detour of about 100 ps at SS. The table outputs and
-# the table address therefore keep 120 ps more setup margin in A0.
+# the table address therefore keep 120 ps more setup margin in A0. An
+# uncertainty set on a pin takes the place of the clock's at that pin, for
+# setup and hold alike, so these pins are given the clock's 8 ps of hold
+# uncertainty as well; hold gets no respin margin.
 set respin_registers [get_pins {u_softmax.exponent_q*/CLK u_softmax.table_address*/CLK}]
 set_clock_uncertainty -setup [expr {27 + 120}] $respin_registers
+set_clock_uncertainty -hold 8 $respin_registers
 
 # Drivers and loads
 # Each input is driven by a buffer of the top's channel, and each output
