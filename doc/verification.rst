@@ -202,11 +202,14 @@ the check to fail.
      - slice core widened by 10% (48.2%); ``u_slice_2`` moved 6 um north
        (a 17.88 um channel)
    * - ``scripts/check_b0.tcl``
-     - ``round_half`` reaching all 16 accumulators, and 120 ps of setup
-       slack at SS on the exponent registers and the table address, with the
-       SDC's extra 120 ps taken off
-     - lane 5 cut from ``round_half``; ten buffers ahead of every exponent
-       register (76.3 ps left)
+     - ``round_half`` reaching all 16 accumulators; the hold slack into the
+       exponent and table address registers unchanged when the SDC's pin
+       uncertainties come off, so that their hold uncertainty is the clock's
+       8 ps; and 120 ps of setup slack at SS on the exponent registers and
+       the table address, with the SDC's extra 120 ps taken off
+     - lane 5 cut from ``round_half``; twenty buffers ahead of every
+       exponent register (-127.7 ps left); the constraints without the
+       respin registers' hold line (their hold slack 8 ps higher)
    * - ``scripts/flat_timing.sh``
      - setup and hold of both levels flat in ``sta``, func and shift at SS and
        FF, with the top's SPEF and each slice copy's SPEF by ``-path``;

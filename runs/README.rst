@@ -230,3 +230,13 @@ this file.
      - 0 (top, in 1,300 of 6,498 windows; slice, in 49 of 242); LVS clean
      - 4,451 (top), 7,328 (slice)
      - issue-32.rst
+   * - issue-37
+     - epd_slice, epd_slice_b0
+     - slice rebuilt from synthesis with the respin registers' hold uncertainty (epd_slice SIGNOFF PASS, --release); B0 ECO stopped in its third attempt with 1 router violation, so B0 not built
+     - +38.8 (slice, signoff)
+     - 0
+     - +12.1 (slice, signoff)
+     - 0
+     - 0 (slice, in 49 of 242 windows); LVS clean
+     - 7,329 (slice)
+     - issue-37.rst
