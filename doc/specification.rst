@@ -897,8 +897,11 @@ ECO's ``flow/scripts/held_route.tcl``). On top-07's routes it spaced six hops
 fit among the held wires of the strip: the router kept 68 markers. The
 router keeps only the plain spacing to held wires, so the rule check after
 the splice can still find a marker at a held corner (four on M5 in issue
-19's build); the stage then routes the same nets again with a 4 nm cap on
-each such corner, up to four attempts, as the B0 slice ECO does.
+19's build); the next attempt then routes the held signal nets of each such
+marker again with the picked nets, and caps the corners of a held clock or
+supply net there with a 4 nm square, up to four attempts. The B0 slice ECO
+does the same with its changed nets, and also keeps the held signal nets of
+the router's own violations for its next attempt, up to eight.
 
 Power grid and IR drop
 ----------------------

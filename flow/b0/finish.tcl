@@ -26,11 +26,12 @@ if {![string is integer -strict $count] || $count > 0} {
 puts "slice: placement legal, every net routed, antennas checked"
 write_db $build/unchecked.odb
 
-# Check the rules around the changed nets with every net regular again
+# Check the rules around the routed nets with every net regular again
 # The router keeps spacing to special wiring but not every corner rule, so a
-# marker here names a held corner that the next attempt caps. Markers
-# between A0 nets are counted only: the A0 sign-off judged them.
-set changed [split [string trim [exec cat $build/changed_nets.txt]] "\n"]
+# marker here names a held net that the next attempt routes again
+# (route.tcl). Markers between held nets are counted only: the A0 sign-off
+# judged them.
+set changed [split [string trim [exec cat $build/routed_nets.txt]] "\n"]
 lassign [check_rules_around $changed $reports/eco_drc.rpt b0 slice:] ours spots
 if {$ours} {
   set stream [open $build/corner_spots.txt a]
