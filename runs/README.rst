@@ -232,11 +232,11 @@ this file.
      - issue-32.rst
    * - issue-37
      - epd_slice, epd_slice_b0
-     - slice rebuilt from synthesis with the respin registers' hold uncertainty (epd_slice SIGNOFF PASS, --release); B0 ECO stopped in its third attempt with 1 router violation, so B0 not built
-     - +38.8 (slice, signoff)
+     - slice rebuilt from synthesis with the respin registers' hold uncertainty (epd_slice SIGNOFF PASS at e515741, --release); B0 ECO stopped in its third attempt at e515741, and with the held nets of markers routed again it was clean in its seventh at 9b328ae (epd_slice_b0 SIGNOFF PASS, --release, 55 nets rerouted); tops not built
+     - +38.8 (A0 slice, signoff); +39.0 (B0 slice)
      - 0
-     - +12.1 (slice, signoff)
+     - +12.1 (A0 slice, signoff); +12.1 (B0 slice)
      - 0
-     - 0 (slice, in 49 of 242 windows); LVS clean
-     - 7,329 (slice)
+     - 0 (both slices, in 49 of 242 windows); LVS clean
+     - 7,329 (both slices)
      - issue-37.rst

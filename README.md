@@ -8,11 +8,11 @@ The Antisana-EPD is the attention entropy-parameter decoder of a learned-image d
 
 Release 1.2 (commit `1584e2e`) is the last signed-off release. One `make signoff SIGNOFF_FLAGS=--release` in a clean clone of that commit gave SIGNOFF PASS at `epd_slice` (29 passed), `epd_slice_b0` (30), `epd` (30) and `epd_b0` (31), with every other step passing (runs/release-1.2.rst).
 
-Main is not signed off at every level. Issue 37's change of the slice's constraints (`e515741`: the 32 respin registers' clock pins get the clock's 8 ps hold uncertainty beside their 147 ps setup value) rebuilt the A0 slice, and:
+Main is not signed off at every level. Issue 37's change of the slice's constraints (`e515741`: the 32 respin registers' clock pins get the clock's 8 ps hold uncertainty beside their 147 ps setup value) rebuilt the A0 slice and the B0 slice on it, and:
 
 - `epd_slice` is signed off at `e515741`: a build from an empty `build/` and `make signoff-slice SIGNOFF_FLAGS=--release` gave SIGNOFF PASS (29 passed) (runs/issue-37.rst).
-- `epd_slice_b0` is not built at `e515741`: the B0 ECO on the rebuilt A0 slice stopped in its third attempt with one router violation, so its last SIGNOFF PASS (`9123a3e`) is on the constraints before the change (Open).
-- `epd` and `epd_b0` were signed off at `73a5081` (SIGNOFF PASS with `--release`, 30 and 31 passed) on the slice before the change, and have not been built on the rebuilt slice.
+- `epd_slice_b0` is signed off at `9b328ae`: the B0 ECO, which now routes the held signal nets of each rule marker again with the changed nets, routed clean on the rebuilt A0 slice in its seventh of eight attempts, and `make b0-signoff-slice SIGNOFF_FLAGS=--release` gave SIGNOFF PASS (30 passed), with 55 nets rerouted against the goal's 60 (runs/issue-37.rst). The B0 abstract equals A0's, and `make b0-xor` found the 15 base layers equal.
+- `epd` and `epd_b0` were signed off at `73a5081` (SIGNOFF PASS with `--release`, 30 and 31 passed) on the slice before the change, and have not been built on the rebuilt slices (Open).
 
 Before issue 37, every level of both steppings had SIGNOFF PASS with `--release`: the tops at `73a5081` and the slices at `e1386f8` and again at `9123a3e`, three commits whose trees differ in no stage or sign-off input (runs/issue-32.rst). Those runs were made in a build carried across sessions, not in one clean clone as a release's are.
 
@@ -30,18 +30,18 @@ On a slower host than release 1.2's (runs/issue-32.rst), before issue 37:
 - Both tops were signed off at `73a5081`: `make signoff-top` and `make b0-signoff-top` with `--release` gave SIGNOFF PASS at `epd` (30 passed) and `epd_b0` (31), `drc` with no judged marker in 1,300 of 6,498 windows. Each run took about 2 hours 45 minutes at 7 jobs, the two side by side.
 - Flat timing of both steppings, the B0 top's base-layer XOR, the project's checks of the top and the scan-shift and reset simulations at both levels passed on the mended layout, and `make checks-bad` passed once two of its bad inputs were mended to fit the current slice (`b7521bf`), at `e1386f8`. `scripts/flat_timing_bad.sh`, run on the sign-off inputs of `73a5081` (slices' and A0 top's runs) for all ten of its cases, saw each bad input fail flat timing with its own message.
 
-`signoff/pending` is empty: no `signoff` check fails at these commits, and the miss of issue 37 is a build that did not finish, listed under Open.
+`signoff/pending` is empty: no `signoff` check fails at these commits.
 
 ## Targets
 
-The A0 slice's figures come from its sign-off run and checks at `e515741` (runs/issue-37.rst). The B0 slice's come from release 1.2's sign-off runs and checks (runs/release-1.2.rst) and its runs at the commits of issues 27 and 32, which gave the same figures; they are of the B0 slice before issue 37, which has not been built since (Open). The tops' figures come from the runs of the mended layout, built on the slice before issue 37 (runs/issue-32.rst): the whole sign-off runs at `73a5081`, which gave the same figures as the runs at `e1386f8`, and the project's checks at `e1386f8`. Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates. B0 differs from A0 only inside the slice, so its top shares A0's top figures except where a row gives its own.
+The A0 slice's figures come from its sign-off run and checks at `e515741`, and the B0 slice's from its sign-off run, ECO and XOR at `9b328ae` (runs/issue-37.rst). The tops' figures come from the runs of the mended layout, built on the slice before issue 37 (runs/issue-32.rst): the whole sign-off runs at `73a5081`, which gave the same figures as the runs at `e1386f8`, and the project's checks at `e1386f8`. Every slack and power figure rests on the fakeram Liberty, which has only a typical view, so they are estimates. B0 differs from A0 only inside the slice, so its top shares A0's top figures except where a row gives its own.
 
 | target | limit | A0 slice | A0 top | B0 slice | B0 top | source |
 |---|---|---|---|---|---|---|
 | throughput | `position_cycles * lanes <= 512` | 64 x 8 = 512 | 64 x 8 | 64 x 8 | 64 x 8 | `signoff` bench |
 | latency without contention | 240 cycles | 192 cycles | 192 | 192 | 192 | `signoff` bench |
-| setup, every mode and corner | no negative slack | +38.8 ps | +20.2 ps (func SS, `hyper_valid`) | +39.1 ps | +20.2 ps | `signoff` slack |
-| hold, every mode and corner | no negative slack | +12.1 ps (FF) | +16.5 ps (FF) | +12.2 ps | +16.5 ps | `signoff` slack |
+| setup, every mode and corner | no negative slack | +38.8 ps | +20.2 ps (func SS, `hyper_valid`) | +39.0 ps | +20.2 ps | `signoff` slack |
+| hold, every mode and corner | no negative slack | +12.1 ps (FF) | +16.5 ps (FF) | +12.1 ps (FF) | +16.5 ps | `signoff` slack |
 | flat timing across the levels | no negative slack, each slice within its skew window, every SE pin timed from `scan_en` | | PASS in func and shift: setup +17.6 ps (func SS), hold +12.2 ps (FF); each slice within its window (D -11.0 to +15.4 ps at SS, -2.3 to +16.8 ps at FF); 54,224 of 54,224 SE pins, worst +1,622 ps (SS) | | PASS: setup +17.1 ps (func SS), hold +12.2 ps (FF); each slice within its window; 54,224 of 54,224 SE pins, worst +1,622 ps (SS) | `make flat-timing`, `make b0-flat-timing` |
 | port skew, clock-pin slew | 44.4 ps, 60 ps | pass | pass | pass | pass | `signoff` clocks |
 | slew, capacitance, fanout | Liberty and SDC limits | pass | pass; worst hop 299.5 ps against 320 ps | pass | pass | `signoff` electrical |
@@ -50,12 +50,12 @@ The A0 slice's figures come from its sign-off run and checks at `e515741` (runs/
 | routing layers | M6 slice, M7 top | pass | pass, 0 router markers | pass | pass | `signoff` routing |
 | static IR drop, worst of each rail | 2% slice, 1% top; 3% per rail for both levels together | VDD 0.42%, VSS 0.49% | VDD 0.82%, VSS 0.82% | VDD 0.42%, VSS 0.49% | VDD 0.82%, VSS 0.82% | `signoff` ir; both levels together VDD 1.24%, VSS 1.31% |
 | rails strapped | no rail over 10.8 um without a cut to M3 | 5.4 um | 5.4 um | | | `scripts/check_rails.tcl` |
-| power on the workload (TT) | | 37.6 mW | 319.0 mW, the slices counted at 37.6 mW each | 37.6 mW | 319.0 mW | `signoff` power |
+| power on the workload (TT) | | 37.6 mW | 319.0 mW, the slices counted at 37.6 mW each | 37.59 mW | 319.0 mW | `signoff` power |
 | cell area | planned 28,000 cells a slice, 14,000 top | 7,329.0 um2 (47,934 cells synthesized) | 4,450.9 um2 of the top's own cells | 0 cells added, removed, resized or moved | 0 cells added, removed or moved | `signoff` size, goals, frozen |
 | SLVT share | at most 35% | 17.6% | 6.0% | | | `scripts/check_vt.tcl` |
 | outline | die_area_um2 goal | 109.51 x 215.19 um, 23,566 um2 | L of 564.6 x 1,139.7 um, 234,236 um2; bounding box 643,485 um2; 26 channels, widest 11.88 um | same | same | `signoff` goals, `scripts/check_outline.tcl` |
 | spare cells | 2-3% of cell area, a cluster within 30 um | 2.09%, 25.1 um | 2.59%, 28.8 um; one AND2 in use (issue 32) | | | `scripts/check_spares.tcl` |
-| B0 changes | at most 30 spare gates each, no cell added, moved or resized | | | floor 14 spares, rounding 1 tie-low, 35 nets rerouted | XOR clean below M1 | `make b0-eco`, `signoff` goals, `scripts/base_xor.py` |
+| B0 changes | at most 30 spare gates each, no cell added, moved or resized | | | floor 14 spares, rounding 1 tie-low; 55 nets rerouted (35 changed, the rest held nets of rule markers routed again) | XOR clean below M1 | `make b0-eco`, `signoff` goals, `scripts/base_xor.py` |
 | scan chains | at most 1,500 flops | 5 chains | 45 chains at four `apb_pclk` phases | | | `make scan-shift` |
 | mutants, all and control | 85% of 30, 70% of 20 | 96.7% (29 of 30, one more proved equivalent), 95.0% | 90.0% (27 of 30), 95.0% | 96.7%, 95.0% | 90.0%, 95.0% | `signoff` mutants, in each level's run |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | `signoff` coverage |
@@ -64,10 +64,10 @@ The mutant figures differ between the levels because each level's run draws its 
 
 ## Open
 
-Nothing is in `signoff/pending`. The first two items are misses of issue 37; none of the others is a failing check:
+Nothing is in `signoff/pending`, and none of these items is a failing check:
 
-- `epd_slice_b0:sdc:uncertainty/func`: the constraints are mended in the file that both slices read (`e515741`), but the B0 slice has not been built on the A0 slice rebuilt with them. Its ECO stage stopped in the third of its eight attempts: the router left 1 violation on M2 at (25.761, 101.070) um between the changed net `_04543_` and the held net `_24517_`, after the first two attempts had left 10 and 6 rule markers on changed nets around spare cluster 18 and the exponent registers, and no spare lay under the violation for the stage to leave out (runs/issue-37.rst). So `epd_slice_b0` has no sign-off on the mended constraints; its last SIGNOFF PASS (`9123a3e`) is on the constraints before the change.
-- The tops have not been built on the rebuilt slice. Their sign-off at `73a5081` is on the slice before issue 37; a top from an empty `build/` takes about 8 hours on the Intel host, more than was left after the slice. Flat timing, the XORs and `make checks-bad` need the tops and were not run at `e515741`; the two bad inputs of `check_b0` were run by hand and failed as they should.
+- The tops have not been built on the slices rebuilt for issue 37. Their sign-off at `73a5081` is on the slices before the change; a top from an empty `build/` takes about 8 hours on the Intel host, more than a session held after the slices. The A0 top's stages up to its reroute were started on the rebuilt slice's views but not finished. Flat timing, the B0 top's XOR and `make checks-bad` need the tops and were not run at `e515741` or later; the two bad inputs of `check_b0` were run by hand and failed as they should.
+- The B0 ECO on the rebuilt A0 slice needed seven of its eight attempts and routed 57 nets, 55 of them counted as rerouted against the goal of 60: each attempt's rule markers lay between a net routed again and one of its own held neighbours, around spare cluster 18 (runs/issue-37.rst). A layout whose markers spread further would stop it.
 - The mended top has not been built from an empty `build/`. Its stages from synthesis to respace were marked current (`STAGE_RESTAMP=1`) after the base synthesis gave the layout's netlist again, and the base and mend stages ran once, in the build that was signed off (runs/issue-32.rst). The hand-off views in `build/handoff` were written from this build (`make handoff HANDOFF_TARGETS=`).
 - The slices' shift constraints assume that the top's tree brings `scan_en` to each slice pin within 1,500 ps. In flat timing of the routed top, the earliest SE pins inside `u_slice_4` and `u_slice_6` are reached 1,503 and 1,611 ps after the top's pin at SS, so the top may take more than its share there; the arrival at the slice pin is not reported on its own. The whole path, which the port budget bounds, keeps +1,622 ps at SS, and flat timing, which fails on any SE pin that misses it, is the check that binds.
 - The slice flow still frees `scan_en` for its repair with a 6.5 ns bound, and the comment in `flow/scripts/load.tcl` still calls that the shift mode's budget, which is now 3,500 ps inside the slice. The bound does not bind (the slice's path takes 2.21 ns at SS), and any edit there reruns the whole slice, so it is left for the slice's next change; issue 37, which rebuilt the slice, asked for no other work.
